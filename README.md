@@ -1,0 +1,3 @@
+# Hokiva-XENG
+
+(draft)

@@ -78,10 +78,11 @@ Word k carries inputs 4k to 4k+3. sample_first is high on word 0 (s = 0, c = 0, 
 Word position and alignment:
 
 - After every release of rst_n the core discards transferred words until one has sample_first high. That word is
-  word 0 of the first block-set.
+  word 0 of the first block-set. Words discarded here never reach the blanking unit and step no tracker.
 - A word with sample_first high at any position other than 0 discards the partial block-set. The word becomes
   word 0 of a new one. The discarded words never reach the correlator, and the integration carries on as if they
-  had not been sent.
+  had not been sent. They have passed the blanking unit before the discard is known, so those of sample time 0
+  have stepped their trackers.
 - A word 0 without sample_first (a missing flag) is taken as word 0. Position counting alone decides.
 - Clearing CTRL.enable stops the transfer of words at the next block-set boundary (sample_ready stays low at
   word 0). Setting it lets transfers start again.
@@ -143,8 +144,10 @@ The real and imaginary parts are those of x_i conj(x_j). Inputs are grouped in e
 a <= b, covers i = 4a + r and j = 4b + q for r, q = 0 to 3. The 36 tiles give 576 pairs a channel. Diagonal tiles
 (a = b) give both (i, j) and (j, i), and (i, i).
 
-N is LENGTH, latched when an integration's first block-set starts. A write in mid-integration takes effect at the
-next integration. Integrations follow each other without a gap, and the first one after reset starts with the
+N is LENGTH, latched when the correlator starts an integration's first block-set (its first beat leaves the
+scheduler). A write in mid-integration takes effect at the next integration. A block-set waits in the corner turn
+for at most one block-set period, so a LENGTH written and committed while the input is paused for that long
+governs exactly the integrations that start after the pause. Integrations follow each other without a gap, and the first one after reset starts with the
 first complete block-set. Integration numbers count from 0 after every release of rst_n and wrap at 65,536.
 
 .. list-table::

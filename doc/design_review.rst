@@ -1,0 +1,136 @@
+Hokiva-XENG design review
+=========================
+
+Rows 1 to 13 are the findings of the design review of the plan, made before any design work from the statement
+of work and the plan alone. Rows 14 to 16 come from a second review of the fixed plan. Every fix below is in the
+Hokiva-XENG plan or the Hokiva-XENG interface.
+
+Runs marked planned do not exist yet and are due with the first full pass of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The last block-set of an integration read old totals for the dump and wrote nothing back, so all 1,728
+       totals had to leave within that block-set. With dump_ready high it took 1,728 cycles instead of 864, and at
+       6 lanes the chip fell behind the array for N up to 25. The throughput figure skipped dump block-sets and
+       would not have shown it.
+     - high
+     - The last block-set writes back like any other. A dump reader takes totals on port A in free cycles and the
+       dump runs over the next integration's first block-set. vector_cycles is measured over whole block-sets.
+     - test=workload (N = 2, vector_cycles x lanes = 144); test=lengths (N = 1 runs at the dump-paced rate)
+   * - 2
+     - All four partitions see the same beat control, so partitions 1 to 3 tagged their totals with partition 0's
+       pairs (pair (12,12) came out as (0,0)).
+     - high
+     - The partition tags {channel, slot, product}. The merge adds the partition number, maps the tag to (i, j)
+       and adds the integration number.
+     - test=model (every beat's pair, tag and totals against the reference model, all 576 pairs a channel)
+   * - 3
+     - With a registered dump_ready and one output register a beat was lost, repeated or sent only every second
+       cycle. With a registered sample_ready one or two words after a full bank landed in the bank still being
+       read.
+     - high
+     - Two-entry skid buffer on dump_*. Two-word skid buffer on the sample input, with sample_ready falling while
+       the words in flight still have room.
+     - test=backpressure (random and every-other-cycle dump_ready); test=bursty
+   * - 4
+     - The tracker macro was read before it was ever written. Simulation gave X in every total, and silicon
+       blanked at random until the states walked in, about 200 block-sets at a step of 0.5.
+     - high
+     - After every release of rst_n the blanking unit writes the start state (median 0, MAD 127.5) to all 48
+       words before sample_ready rises. The warm-up is stated in the plan.
+     - test=resets (rst_n in mid-traffic, then the first block-set's blanking against the model); gate simulation
+       from random starts (planned)
+   * - 5
+     - The configuration crossed by a toggle whose ends sat in different reset domains. A reset of one domain left
+       the core with defaults or programmed values depending on the parity of earlier commits, and a binary
+       integration number synchronized bit by bit tore when it stepped.
+     - high
+     - Four-phase request and acknowledge, presetn synchronized into clk to block commits, a full reload after
+       every rst_n release, the integration number in Gray code, and stated minimum reset lengths.
+     - test=resets (each reset alone and both, at minimum length, from a random start, access in the first cycle
+       after release); test=handshake
+   * - 6
+     - A length of 0 meant 256 block-sets and the 12-bit count wrapped at 4,096. A length changed from 10 to 4 at
+       block-set 6 never matched an equality compare, so a first-block clear overwrote undumped totals.
+     - medium
+     - A write of 0 returns pslverr and changes nothing. The length is latched at each integration's first
+       block-set, the end is taken on count >= N - 1, and an assertion holds the count at or below 4,080.
+     - test=lengths (N = 1, 2, 255 with full-scale samples, a length change in mid-integration, a write of 0)
+   * - 7
+     - A step of 1.0 took a MAD of 0.5 to -0.5, which wrapped to 127.5, and a median of 127.0 past 127.5 to 0,
+       after which every sample was blanked.
+     - medium
+     - Each state steps by min(step, distance to its target), so it stays between its old value and the target.
+     - test=blanking (outliers, full-scale power, largest steps with the MAD near 0)
+   * - 8
+     - At 7 lanes a block-set's 6,912 products leave 3 for a last lane cycle that needs the next bank, so at the end
+       of a scan the last tile never completes and its totals never leave.
+     - medium
+     - LANES is 6 or 8, and elaboration fails for any other value.
+     - make check-lanes (7 is seen to fail, 6 and 8 elaborate)
+   * - 9
+     - An insertion budget of 2.0 + 3.0 ns left 0.1 ns under the 5.1 ns cap, while the kit update's 12% more
+       capacitance on Metal1 to Metal5 adds about 0.15 to 0.2 ns that the ECO cannot take back.
+     - high
+     - Frozen budget of 4.5 ns (1.5 ns top with the trunk on TopMetal1, 3.0 ns in the partition). The ECO
+       measures insertion again.
+     - insertion-delay script at the slow corner, at freeze and after the ECO (planned)
+   * - 10
+     - An SRAM clock lead of 0.6 to 0.8 ns failed SRAM input hold (1.00 to 1.04 ns slow, 0.39 to 0.40 ns fast) by
+       up to 0.3 ns on about 1,300 pins, which the ECO could only fix with two or three buffers each.
+     - medium
+     - SRAM clock lead of at least 1.0 ns at slow, checked with the derate on both branches. Unused bit masks
+       are tied constant.
+     - sign-off hold at both corners on every SRAM input pin; hold-buffer script (planned)
+   * - 11
+     - A 2,800 x 540 um partition reached 52% only at 22 um2 an instance, while its own flops at 69 um2 took the
+       utilization to 54 to 58%.
+     - high
+     - The partition outline is derived from the register inventory at 52% with the die held at 1.6:1, and set
+       again from the measured area at RTL freeze.
+     - floorplan check script (starting utilization of the partition at 52%)
+   * - 12
+     - The accumulator macro row at x = 700 um with the platform's 40 um keep-outs ended 94 um past the partition
+       core.
+     - medium
+     - Keep-outs of 20 um on pin edges and 10 um elsewhere, so the row ends inside the core.
+     - floorplan check script (macro legality and keep-outs); global-route overflow report (planned)
+   * - 13
+     - A 780 um west strip is narrower than a corner-turn macro with its edge margin and keep-outs (17.5 + 40 +
+       702.83 + 40 um), and a scheduler and spine column beside the macro stack needed about 3,300 um of height.
+     - medium
+     - West strip of 900 um, with the scheduler and spine in a column beside the macro pairs and in the channels
+       between them.
+     - global-route overflow and congestion maps of the top (planned); floorplan check script
+   * - 14
+     - presetn falling just before the clk edge that samples the held configuration bus clears its bits unevenly,
+       so the core can commit a torn value (a length of 128 read as 0). Zero-delay simulation cannot show it.
+     - high
+     - The bus is captured into a staging register and committed, with the acknowledge, only if four clk cycles
+       later the synchronized request is still up and the synchronized presetn is still released. Otherwise the
+       capture is dropped.
+     - test=handshake (resets in each cycle of a configuration transfer); test=resets
+   * - 15
+     - The effect of sample_first was not defined, so a stream restarted in mid-block-set could stay misaligned
+       for good.
+     - high
+     - After rst_n words are dropped until sample_first. An unexpected sample_first discards the partial
+       block-set and restarts at word 0, and the integration carries on without the discarded words. Their
+       tracker steps stand.
+     - test=align (sample_first early, late and missing)
+   * - 16
+     - At 8 lanes and N = 2 the dump port has no spare cycle. With a fixed accumulator base the reader reached the
+       last totals after the next integration had overwritten them, and a 4-entry queue ran dry in every
+       read-modify-write burst, so every integration stalled the spine.
+     - high
+     - The accumulator base advances by 432 modulo 512 at each integration's first block-set, leaving 80 words of
+       slack, and the dump queue holds 8 entries.
+     - test=workload (N = 2, vector_cycles x lanes = 144); test=backpressure; test=lengths (N = 1)

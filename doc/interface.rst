@@ -88,8 +88,9 @@ Word position and alignment:
   word 0). Setting it lets transfers start again.
 
 sample_ready is low in reset, until the tracker start state has been written and the core holds a configuration
-with CTRL.enable set, and whenever both corner-turn banks are full. There is no limit on how long sample_valid may
-stay high or low.
+with CTRL.enable set, and whenever both corner-turn banks are full. It also falls for a cycle now and then during
+the 24 words of sample time 0, whose tracker write-back takes the macro's ports, and around word 383 when the next
+block-set cannot start. There is no limit on how long sample_valid may stay high or low.
 
 Blanking
 --------
@@ -98,21 +99,21 @@ Each input of each channel has a tracker state: a median M and a median absolute
 both 8-bit unsigned with one fraction bit (0 to 127.5). Below, P, M, D are integers in half units, so 0 to 255.
 
 - Power: P = min(2 (re^2 + im^2), 255). A sample of (-8, -8) has re^2 + im^2 = 128 and P = 255.
-- Blanking: a sample whose weight is not 0 is blanked when 16 |P - M| > T x D, where T is THRESHOLD
+- Blanking: a sample whose weight is not 0 is blanked when 16 abs(P - M) > T x D, where T is THRESHOLD
   (unsigned 4.4, 0 to 15.9375) read as an integer 0 to 255. A blanked sample keeps real and imaginary and gets
   weight 0. The decision uses the state as stored before this sample's step.
 - Step: on sample time 0 of every block-set, each input with a weight not 0 (blanked or not) steps its state once,
   from the stored values M and D:
 
   - M' = M + min(S_m, P - M) if P > M, M - min(S_m, M - P) if P < M, else M.
-  - E = |P - M| (with the old M). D' = D + min(S_d, E - D) if E > D, D - min(S_d, D - E) if E < D, else D.
+  - E = abs(P - M) (with the old M). D' = D + min(S_d, E - D) if E > D, D - min(S_d, D - E) if E < D, else D.
 
   S_m is MEDIAN_STEP and S_d is MAD_STEP, both unsigned with one fraction bit, read as integers 0 to 255. Both
   results lie between the old value and the target, so they stay within 0 to 255 without wrapping.
 - A zero-weight sample passes unchanged and never steps its state.
 - Start state, written after every release of rst_n before sample_ready rises: M = 0 and D = 255 for all 96
   states. With D = 255 and T of 16 (1.0) or more nothing is blanked until D has stepped down, which takes about
-  (255 - |P - M|) / S_d block-sets. M reaches a steady power P in about P / S_m block-sets.
+  (255 - abs(P - M)) / S_d block-sets. M reaches a steady power P in about P / S_m block-sets.
 - THRESHOLD, MEDIAN_STEP and MAD_STEP are taken at word 0 of a block-set and hold for the whole block-set.
 
 Correlation, integration and dump
@@ -144,10 +145,9 @@ The real and imaginary parts are those of x_i conj(x_j). Inputs are grouped in e
 a <= b, covers i = 4a + r and j = 4b + q for r, q = 0 to 3. The 36 tiles give 576 pairs a channel. Diagonal tiles
 (a = b) give both (i, j) and (j, i), and (i, i).
 
-N is LENGTH, latched when the correlator starts an integration's first block-set (its first beat leaves the
-scheduler). A write in mid-integration takes effect at the next integration. A block-set waits in the corner turn
-for at most one block-set period, so a LENGTH written and committed while the input is paused for that long
-governs exactly the integrations that start after the pause. Integrations follow each other without a gap, and the first one after reset starts with the
+N is the LENGTH in force when word 0 of an integration's first block-set is transferred at the sample port,
+and it holds for the whole integration. A write in mid-integration takes effect at the next integration.
+Integrations follow each other without a gap, and the first one after reset starts with the
 first complete block-set. Integration numbers count from 0 after every release of rst_n and wrap at 65,536.
 
 .. list-table::
@@ -357,5 +357,7 @@ otherwise.
 The scheduler issues a beat in a cycle where fewer than LANES products would remain in a model of the partition's
 operand window, which gains 16 products a beat and loses LANES a cycle while it holds at least LANES. The window
 therefore never holds more than two beats. It stops issuing in the cycle after it sees spine_hold, which reaches
-it through the spine's return register. A partition emits the totals of an integration in address order
-(channel, slot, product) and the merge recognises the last by its tag (channel 2, slot 8, product 15).
+it through two return registers, so that at most 8 beats reach a partition after it raises spine_hold.
+spine_hold resets low, and no beat reaches a partition in the first 3 cycles after rst_n is released at its pin.
+A partition emits the totals of an integration in address order (channel, slot, product), and the merge
+recognises the last by its tag (channel 2, slot 8, product 15).

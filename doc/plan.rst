@@ -346,8 +346,11 @@ with N = 1 falls behind, so the field integrations use N >= 2.
 Lane count
 ~~~~~~~~~~
 
-LANES is 8. From the inventory under Floorplan a partition comes to about 15,200 instances at 8 lanes and about
-14,700 at 6, so 8 is the value nearer the 15,000 estimated for a partition.
+LANES is set from the first synthesis of the partition (ORFS synthesis at the slow corner, recorded in the run
+record of the lane count). At 8 lanes the partition mapped to 35,606 cells, 27,760 of them not buffers; at 6 lanes
+to 32,703 and 25,316. Both are well above the 15,000 estimated, because every register with an enable takes a mux
+in this kit, and the dump queue, hold bank and ring are wider than the first inventory. 6 is the value nearer
+15,000, so LANES is 6. The core then takes a block-set in 1,152 cycles, against the array's 1,175, a margin of 2%.
 
 Widths
 ------

@@ -2,6 +2,6 @@
 package xeng_pkg;
 
   // lanes per partition, 6 or 8
-  localparam int LANES = 8;
+  localparam int LANES = 6;
 
 endpackage

@@ -48,11 +48,22 @@
       "tb"
     ],
     "data": [
-      "tests/cases/model/*"
+      "tests/cases/model/*.hex"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=handshake +kind=core +seed=3",
+      "+test=handshake +kind=apb +seed=4",
+      "+test=handshake +kind=both +seed=5",
+      "+test=backpressure +seed=6",
+      "+test=bursty +seed=7",
+      "+test=lengths +seed=8",
+      "+test=alignment +seed=9",
+      "+test=blanking +seed=10",
+      "+test=model"
     ],
     "instance": "dut.u_part0"
   },

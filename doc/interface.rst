@@ -263,7 +263,9 @@ an address not in the table (reads then return 0). paddr[1:0] must be 0.
 
 STATUS.busy is set by any accepted write to a read-write register, by release of presetn, and by the core asking for a fresh
 copy after rst_n. It clears once the core has committed the current values. STATUS.loaded and INTEGRATION cross
-from clk, so they can lag the core by up to 4 pclk cycles.
+from clk, so they can lag the core by up to 4 pclk cycles. In numbers: apb_pready is high by the fourth pclk
+edge after presetn is released, STATUS.loaded reads 0 in the first access after a minimum-length rst_n pulse, and
+INTEGRATION can read 0 for up to 140 ns after presetn is released, until the count from clk arrives.
 
 Configuration handshake
 -----------------------

@@ -5,7 +5,6 @@
     "rtl/xeng_sync.sv",
     "rtl/xeng_reset_sync.sv",
     "rtl/xeng_clock_gate.sv",
-    "rtl/xeng_sram_256x32.sv",
     "rtl/xeng_sram_512x32.sv",
     "rtl/xeng_window.sv",
     "rtl/xeng_lane.sv",
@@ -32,6 +31,7 @@
   "bench": {
     "top": "xeng_tb",
     "files": [
+      "rtl/xeng_sram_256x32.sv",
       "rtl/xeng_input.sv",
       "rtl/xeng_blank.sv",
       "rtl/xeng_pack.sv",

@@ -1,0 +1,148 @@
+XENG_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+FLOW_VARIANT ?= base
+FLOW_THREADS ?= 8
+FLOW_BUILD := $(XENG_ROOT)/build/flow
+
+design_files = $(addprefix $(XENG_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(XENG_ROOT)/designs/$(1).json 2>/dev/null))
+XENG_PART_FILES ?= $(call design_files,xeng_part)
+XENG_TOP_FILES ?= $(call design_files,xeng_top)
+
+# Every stage leaves a stamp named by a hash of its inputs' contents and of the stage before it, so a stage is
+# run again only when something it reads has changed, whatever the file dates say.
+# stage_hash: the hash of a text (the stage before and the settings) and of the named files' names and contents
+stage_hash = $(firstword $(shell { echo '$(1)'; for file in $(2); do echo "$$file"; cat "$$file"; done; } 2>&1 | sha256sum))
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) \
+  XENG_ROOT=$(XENG_ROOT) XENG_PART_FILES="$(XENG_PART_FILES)" XENG_TOP_FILES="$(XENG_TOP_FILES)"
+
+# stage: level, script, log name and any further environment
+stage_env = FLOW_LEVEL=$(1) FLOW_RUN_DIR=$(FLOW_BUILD)/$(1)/$(FLOW_VARIANT) FLOW_THREADS=$(FLOW_THREADS) \
+  FLOW_BLOCK_DIR=$(FLOW_BUILD)/xeng_part/$(FLOW_VARIANT) \
+  FLOW_SYNTH_DIR=$(FLOW_BUILD)/results/ihp-sg13g2/$(1)/$(FLOW_VARIANT) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
+stage = cd $(XENG_ROOT) && $(4) $(call stage_env,$(1)) \
+  openroad -no_init -threads $(FLOW_THREADS) -exit $(2) > $(FLOW_BUILD)/$(1)/$(FLOW_VARIANT)/$(3).log 2>&1 \
+  || { tail -n 30 $(FLOW_BUILD)/$(1)/$(FLOW_VARIANT)/$(3).log; exit 1; }
+
+# check: level; prints every verdict and fails with the script. CHECK_STAGE=3_2_detail_place judges the
+# legalized placement that place-part or place-top left.
+CHECK_STAGE ?= 3_1_global_place
+check = cd $(XENG_ROOT) && $(call stage_env,$(1)) FLOW_CHECK_STAGE=$(CHECK_STAGE) \
+  openroad -no_init -threads $(FLOW_THREADS) -exit flow/check_floorplan.tcl > $(FLOW_BUILD)/$(1)/$(FLOW_VARIANT)/check_floorplan.log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL|check_floorplan|Error)' $(FLOW_BUILD)/$(1)/$(FLOW_VARIANT)/check_floorplan.log; exit $$status
+
+.PHONY: synth-part floorplan-part gpl-part place-part abstract-part check-part
+.PHONY: synth-top floorplan-top gpl-top place-top check-top
+
+# PARTITION
+PART_DIR := $(FLOW_BUILD)/xeng_part/$(FLOW_VARIANT)
+PART_SYNTH := $(PART_DIR)/synth.$(call stage_hash,$(FLOW_VARIANT),$(XENG_PART_FILES) $(XENG_ROOT)/constraints/xeng_part.sdc $(XENG_ROOT)/flow/xeng_part/config.mk)
+PART_FLOORPLAN := $(PART_DIR)/floorplan.$(call stage_hash,$(PART_SYNTH),$(addprefix $(XENG_ROOT)/flow/,load.tcl xeng_part/settings.tcl xeng_part/floorplan.tcl))
+PART_SCAN := $(PART_DIR)/scan.$(call stage_hash,$(PART_FLOORPLAN),$(XENG_ROOT)/flow/scan_replace.tcl)
+PART_PDN := $(PART_DIR)/pdn.$(call stage_hash,$(PART_SCAN),$(XENG_ROOT)/flow/xeng_part/pdn.tcl)
+PART_GPL := $(PART_DIR)/gpl.$(call stage_hash,$(PART_PDN),$(addprefix $(XENG_ROOT)/flow/,global_place.tcl scan_stitch.tcl))
+PART_DPL := $(PART_DIR)/dpl.$(call stage_hash,$(PART_GPL),$(XENG_ROOT)/flow/detail_place.tcl)
+PART_ABSTRACT := $(PART_DIR)/abstract.$(call stage_hash,$(PART_DPL),$(XENG_ROOT)/flow/abstract.tcl)
+
+synth-part: $(PART_SYNTH)
+floorplan-part: $(PART_FLOORPLAN)
+gpl-part: $(PART_GPL)
+place-part: $(PART_DPL)
+abstract-part: $(PART_ABSTRACT)
+
+$(PART_SYNTH):
+	@test -n "$(XENG_PART_FILES)" || { echo "flow: no source files for xeng_part"; exit 1; }
+	@mkdir -p $(PART_DIR)
+	rm -f $(PART_DIR)/synth.*
+	$(ORFS) DESIGN_CONFIG=$(XENG_ROOT)/flow/xeng_part/config.mk clean_synth
+	$(ORFS) DESIGN_CONFIG=$(XENG_ROOT)/flow/xeng_part/config.mk $(FLOW_BUILD)/results/ihp-sg13g2/xeng_part/$(FLOW_VARIANT)/1_2_yosys.v
+	touch $@
+
+$(PART_FLOORPLAN): $(PART_SYNTH)
+	rm -f $(PART_DIR)/floorplan.*
+	$(call stage,xeng_part,flow/xeng_part/floorplan.tcl,2_1_floorplan)
+	touch $@
+
+$(PART_SCAN): $(PART_FLOORPLAN)
+	rm -f $(PART_DIR)/scan.*
+	$(call stage,xeng_part,flow/scan_replace.tcl,2_2_scan)
+	touch $@
+
+$(PART_PDN): $(PART_SCAN)
+	rm -f $(PART_DIR)/pdn.*
+	$(call stage,xeng_part,flow/xeng_part/pdn.tcl,2_3_pdn)
+	touch $@
+
+$(PART_GPL): $(PART_PDN)
+	rm -f $(PART_DIR)/gpl.*
+	$(call stage,xeng_part,flow/global_place.tcl,3_1_global_place)
+	touch $@
+
+$(PART_DPL): $(PART_GPL)
+	rm -f $(PART_DIR)/dpl.*
+	$(call stage,xeng_part,flow/detail_place.tcl,3_2_detail_place)
+	touch $@
+
+# The partition's abstract and timing views come from its placed database until a routed one exists.
+$(PART_ABSTRACT): $(PART_DPL)
+	rm -f $(PART_DIR)/abstract.*
+	$(call stage,xeng_part,flow/abstract.tcl,4_abstract_slow,FLOW_CORNERS=slow)
+	$(call stage,xeng_part,flow/abstract.tcl,4_abstract_typ,FLOW_CORNERS=typ)
+	$(call stage,xeng_part,flow/abstract.tcl,4_abstract_fast,FLOW_CORNERS=fast)
+	touch $@
+
+check-part: $(PART_GPL)
+	$(call check,xeng_part)
+
+# TOP
+TOP_DIR := $(FLOW_BUILD)/xeng_top/$(FLOW_VARIANT)
+TOP_SYNTH := $(TOP_DIR)/synth.$(call stage_hash,$(FLOW_VARIANT),$(XENG_TOP_FILES) $(XENG_ROOT)/constraints/xeng_top.sdc $(addprefix $(XENG_ROOT)/flow/xeng_top/,config.mk synth_canonicalize.tcl))
+
+TOP_FLOORPLAN := $(TOP_DIR)/floorplan.$(call stage_hash,$(TOP_SYNTH) $(PART_ABSTRACT),$(addprefix $(XENG_ROOT)/flow/,load.tcl xeng_top/settings.tcl xeng_top/floorplan.tcl))
+TOP_SCAN := $(TOP_DIR)/scan.$(call stage_hash,$(TOP_FLOORPLAN),$(XENG_ROOT)/flow/scan_replace.tcl)
+TOP_PDN := $(TOP_DIR)/pdn.$(call stage_hash,$(TOP_SCAN),$(XENG_ROOT)/flow/xeng_top/pdn.tcl)
+TOP_GPL := $(TOP_DIR)/gpl.$(call stage_hash,$(TOP_PDN),$(addprefix $(XENG_ROOT)/flow/,global_place.tcl scan_stitch.tcl))
+TOP_DPL := $(TOP_DIR)/dpl.$(call stage_hash,$(TOP_GPL),$(XENG_ROOT)/flow/detail_place.tcl)
+
+synth-top: $(TOP_SYNTH)
+floorplan-top: $(TOP_FLOORPLAN)
+gpl-top: $(TOP_GPL)
+place-top: $(TOP_DPL)
+
+$(TOP_SYNTH):
+	@test -n "$(XENG_TOP_FILES)" || { echo "flow: no source files for xeng_top"; exit 1; }
+	@mkdir -p $(TOP_DIR)
+	rm -f $(TOP_DIR)/synth.*
+	$(ORFS) DESIGN_CONFIG=$(XENG_ROOT)/flow/xeng_top/config.mk clean_synth
+	$(ORFS) DESIGN_CONFIG=$(XENG_ROOT)/flow/xeng_top/config.mk $(FLOW_BUILD)/results/ihp-sg13g2/xeng_top/$(FLOW_VARIANT)/1_2_yosys.v
+	touch $@
+
+$(TOP_FLOORPLAN): $(TOP_SYNTH) $(PART_ABSTRACT)
+	rm -f $(TOP_DIR)/floorplan.*
+	$(call stage,xeng_top,flow/xeng_top/floorplan.tcl,2_1_floorplan)
+	touch $@
+
+$(TOP_SCAN): $(TOP_FLOORPLAN)
+	rm -f $(TOP_DIR)/scan.*
+	$(call stage,xeng_top,flow/scan_replace.tcl,2_2_scan)
+	touch $@
+
+$(TOP_PDN): $(TOP_SCAN)
+	rm -f $(TOP_DIR)/pdn.*
+	$(call stage,xeng_top,flow/xeng_top/pdn.tcl,2_3_pdn)
+	touch $@
+
+$(TOP_GPL): $(TOP_PDN)
+	rm -f $(TOP_DIR)/gpl.*
+	$(call stage,xeng_top,flow/global_place.tcl,3_1_global_place)
+	touch $@
+
+$(TOP_DPL): $(TOP_GPL)
+	rm -f $(TOP_DIR)/dpl.*
+	$(call stage,xeng_top,flow/detail_place.tcl,3_2_detail_place)
+	touch $@
+
+check-top: $(TOP_GPL)
+	$(call check,xeng_top)

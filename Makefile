@@ -8,10 +8,20 @@ export TMPDIR := /tmp
 LEVELS := xeng_part xeng_top
 SIGNOFF := signoff run
 
-.PHONY: ci check-lanes model-test bench bench-part bench-top mutants early floorplan-check clean
+.PHONY: ci ci-function ci-part-bench ci-flow check-lanes model-test bench bench-part bench-top mutants-top mutants-part early check-gpl-part clean
 
 # CHECKS RUN IN CI
-ci: check-lanes model-test bench gpl-part synth-top early floorplan-check
+# The bench and its mutants run beside the flow, which takes eight threads.
+ci:
+	$(MAKE) check-lanes model-test
+	$(MAKE) -j 3 --output-sync=target ci-function ci-part-bench ci-flow
+
+ci-function: bench-top mutants-top
+
+ci-part-bench: bench-part mutants-part
+
+ci-flow: gpl-part synth-top
+	$(MAKE) check-gpl-part early
 
 check-lanes:
 	tests/check_lanes.sh
@@ -22,17 +32,24 @@ model-test:
 bench: bench-part bench-top
 
 bench-part:
-	$(SIGNOFF) signoff/xeng_part.toml --only lock,design,bench --out build/checks/xeng_part.bench
+	$(SIGNOFF) signoff/xeng_part.toml --only lock,design,bench --out build/checks/xeng_part.bench -j 2
 
 bench-top:
-	$(SIGNOFF) signoff/xeng_top.toml --only lock,design,bench --out build/checks/xeng_top.bench
+	$(SIGNOFF) signoff/xeng_top.toml --only lock,design,bench --out build/checks/xeng_top.bench -j 2
 
-mutants:
-	$(SIGNOFF) signoff/xeng_top.toml --only mutants --out build/checks/xeng_top.mutants
+mutants-top:
+	$(SIGNOFF) signoff/xeng_top.toml --only mutants --out build/checks/xeng_top.mutants -j 4
 
-early: gpl-part synth-top
-	$(SIGNOFF) signoff/xeng_part.toml --early $(PART_EARLY_DB) --out build/checks/xeng_part.early
-	$(SIGNOFF) signoff/xeng_top.toml --early $(TOP_EARLY_NETLIST) --out build/checks/xeng_top.early
+mutants-part:
+	$(SIGNOFF) signoff/xeng_part.toml --only mutants --out build/checks/xeng_part.mutants -j 3
+
+# The partition is judged on its global placement, the top on its synthesized netlist.
+early:
+	$(SIGNOFF) signoff/xeng_part.toml --early build/flow/xeng_part/base/3_1_global_place.odb --out build/checks/xeng_part.early
+	$(SIGNOFF) signoff/xeng_top.toml --early build/flow/results/ihp-sg13g2/xeng_top/base/1_2_yosys.v --out build/checks/xeng_top.early
+
+check-gpl-part:
+	$(MAKE) check-part CHECK_STAGE=3_1_global_place
 
 clean:
 	rm -rf build/*

@@ -1,3 +1,4 @@
+comma := ,
 XENG_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -146,3 +147,20 @@ $(TOP_DPL): $(TOP_GPL)
 
 check-top: $(TOP_GPL)
 	$(call check,xeng_top)
+
+# LAYOUT PICTURES
+# Small PNGs of the placed levels for runs/, drawn by KLayout from a DEF of the detailed placement.
+.PHONY: pictures
+PICTURE_DIR := $(FLOW_BUILD)/pictures
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+picture_lefs = $(PLATFORM_LEF)/sg13g2_tech.lef,$(PLATFORM_LEF)/sg13g2_stdcell.lef,$(1)
+picture = mkdir -p $(PICTURE_DIR) && \
+  echo "read_db $(FLOW_BUILD)/$(1)/$(FLOW_VARIANT)/3_2_detail_place.odb; write_def $(PICTURE_DIR)/$(1).def" > $(PICTURE_DIR)/$(1).tcl && \
+  openroad -no_init -exit $(PICTURE_DIR)/$(1).tcl > $(PICTURE_DIR)/$(1).log 2>&1 && \
+  klayout -zz -r $(XENG_ROOT)/flow/layout_picture.py -rd def=$(PICTURE_DIR)/$(1).def \
+    -rd lefs=$(call picture_lefs,$(2)) -rd png=$(XENG_ROOT)/runs/$(1)_placed.png -rd width=$(3)
+
+pictures: $(PART_DPL) $(TOP_DPL)
+	$(call picture,xeng_part,$(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef,900)
+	$(call picture,xeng_top,$(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef$(comma)$(PART_DIR)/xeng_part.lef,700)

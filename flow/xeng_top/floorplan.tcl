@@ -72,8 +72,14 @@ foreach inst [$block getInsts] {
 }
 set corner_turn [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $corner_turn]
 set sram_height [expr {[[[lindex $trackers 0] getMaster] getHeight] / 1e3}]
-place_macro -macro_name [[lindex $trackers 0] getName] \
-  -location [list $tracker_x [expr {$die_height / 2 - $sram_height / 2}]] -orientation R0
+set tracker_bottom [expr {$die_height / 2 - $sram_height / 2}]
+place_macro -macro_name [[lindex $trackers 0] getName] -location [list $tracker_x $tracker_bottom] -orientation R0
+
+# One pair sits under the tracker and two over it, with a gap between stack members for the scheduler's muxes.
+set pair_height [expr {2 * $sram_height + $pair_channel}]
+set pair_bottoms [list [expr {$tracker_bottom - $stack_gap - $pair_height}]]
+lappend pair_bottoms [expr {$tracker_bottom + $sram_height + $stack_gap}]
+lappend pair_bottoms [expr {[lindex $pair_bottoms 1] + $pair_height + $stack_gap}]
 set index 0
 foreach bottom $pair_bottoms {
   place_macro -macro_name [[lindex $corner_turn $index] getName] -location [list $sram_x $bottom] -orientation MX

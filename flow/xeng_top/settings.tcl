@@ -11,7 +11,7 @@ set macro_halo 10.0
 set sram_x 30.0
 set tracker_x 150.0
 set pair_channel 100.0
-set pair_bottoms {700.0 1340.0 1780.0}
+set stack_gap 60.0
 
 # ROUTING
 set signal_layers Metal2-TopMetal1

@@ -150,6 +150,11 @@ module xeng_tb;
   bit          stream_on = 1'b0;
   int          stream_mode = MODE_RANDOM;
   int          stream_left = -1;
+  int          boundary_stall = 0;      // cycles dump_ready stays low from each integration's first beat
+  int          boundary_left = 0;
+  int          boundary_number = -1;
+  bit          hold_last = 1'b0;        // keep dump_ready low while dump_last is offered
+  bit          last_held = 1'b0;
 
   // stimulus shapes
   int          nominal [96];
@@ -1044,6 +1049,20 @@ module xeng_tb;
       end
       default: dump_ready = 1'b1;
     endcase
+
+    // stalls placed on integration boundaries override the mode
+    if (boundary_left > 0) begin
+      boundary_left--;
+      dump_ready = 1'b0;
+    end else if (boundary_stall > 0 && dump_valid === 1'b1 && int'(dump_data[127:112]) != boundary_number) begin
+      boundary_number = int'(dump_data[127:112]);
+      boundary_left = boundary_stall - 1;
+      dump_ready = 1'b0;
+    end
+    if (hold_last && dump_valid === 1'b1 && dump_last === 1'b1) begin
+      dump_ready = 1'b0;
+      last_held = 1'b1;
+    end
   endfunction
 
   initial begin
@@ -1457,6 +1476,14 @@ module xeng_tb;
     $display("FIGURE load_start_ns %0.1f", word0_times[first]);
     $display("FIGURE load_end_ns %0.1f", word0_times[last]);
 
+    // every block-set of the window at the stated rate, dumps included
+    for (int k = first; k < last; k++) begin
+      if (word0_cycles[k + 1] - word0_cycles[k] > longint'(48 * 144 / lanes)) begin
+        error($sformatf("block-set %0d took %0d cycles with the dump port always ready, over %0d", k,
+                        word0_cycles[k + 1] - word0_cycles[k], 48 * 144 / lanes));
+      end
+    end
+
     // idle
     write_register(ADDR_CTRL, 32'd0);
     wait_config();
@@ -1736,6 +1763,34 @@ module xeng_tb;
     wait_taken();
   endtask
 
+  // The dump port stops at each integration's first beat, with every partition still reading its first tile,
+  // until the next first block-set has passed the tile that reuses those words, so the clearing writes must wait.
+  // The last beat is also held while INTEGRATION is read, which must not count it yet.
+  task automatic boundary_stalls();
+    int dumped;
+    wait_taken();
+    ready_mode = READY_ALWAYS;
+    write_register(ADDR_LENGTH, 32'd2);
+    wait_config();
+    boundary_number = slot_size != 0 ? slot_number[slot_head] : -1;
+    boundary_stall = 48 * 144 / lanes + 8 * 256 / lanes + 200;   // a block-set and eight tiles
+    for (int k = 0; k < 8; k++) begin
+      push_blockset(MODE_ACTIVE);
+    end
+    for (int k = 0; k < 4; k++) begin
+      hold_last = 1'b1;
+      wait (last_held);
+      cycles(40);
+      dumped = last_count;
+      check_integration_register();
+      hold_last = 1'b0;
+      last_held = 1'b0;
+      while (last_count == dumped) @(posedge clk);
+    end
+    wait_taken();
+    boundary_stall = 0;
+  endtask
+
   task automatic test_backpressure();
     start_up();
     configure('{enable: 1'b1, length: 8'd2, threshold: 8'h20, median_step: 8'h30, mad_step: 8'h40});
@@ -1749,6 +1804,9 @@ module xeng_tb;
     ready_mode = READY_RANDOM;
     ready_percent = 20;
     phase(1, 2, MODE_RANDOM);
+    quiet(MODE_RANDOM);
+    check_integration_register();
+    boundary_stalls();
     quiet(MODE_RANDOM);
     check_integration_register();
     finish_run();
@@ -1827,6 +1885,15 @@ module xeng_tb;
     wait_taken();
     one_block = real'(word0_cycles[first + 9] - word0_cycles[first + 5]) / 4.0;
     $display("FIGURE length1_blockset_cycles %0.1f", one_block);
+    if (one_block < 1727.0 || one_block > 1729.0) begin
+      error($sformatf("one-block-set integrations take %0.1f cycles a block-set, not 1728", one_block));
+    end
+    for (int k = first + 5; k < first + 9; k++) begin
+      if (distance(int'(word0_cycles[k + 1] - word0_cycles[k]), 1728) > 17) begin
+        error($sformatf("one-block-set integration %0d took %0d cycles, not 1728", k - first,
+                        word0_cycles[k + 1] - word0_cycles[k]));
+      end
+    end
 
     phase(2, 4, MODE_RANDOM);
 

@@ -117,7 +117,9 @@ Runs marked planned do not exist yet and are due with the first full pass of the
      - The bus is captured into a staging register and committed, with the acknowledge, only if four clk cycles
        later the synchronized request is still up and the synchronized presetn is still released. Otherwise the
        capture is dropped.
-     - test=handshake (resets in each cycle of a configuration transfer); test=resets
+     - test=handshake (resets in each cycle of a configuration transfer); test=resets. A zero-delay simulation
+       cannot tear the bus, so these runs show that a whole configuration is kept under every reset timing, not
+       that the four-cycle test catches a torn capture.
    * - 15
      - The effect of sample_first was not defined, so a stream restarted in mid-block-set could stay misaligned
        for good.
@@ -125,7 +127,7 @@ Runs marked planned do not exist yet and are due with the first full pass of the
      - After rst_n words are dropped until sample_first. An unexpected sample_first discards the partial
        block-set and restarts at word 0, and the integration carries on without the discarded words. Their
        tracker steps stand.
-     - test=align (sample_first early, late and missing)
+     - test=alignment (sample_first early, late and missing)
    * - 16
      - At 8 lanes and N = 2 the dump port has no spare cycle. With a fixed accumulator base the reader reached the
        last totals after the next integration had overwritten them, and a 4-entry queue ran dry in every

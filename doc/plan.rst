@@ -63,9 +63,9 @@ words, the even one on port A and the odd one on port B, in the same cycle. Powe
 product T x D are formed in the cycle after the read and compared in the next. The weight is cleared on a hit,
 and real and imaginary pass unchanged.
 
-On sample time 0 the two stepped words are written back on both ports two cycles after the read. A word at sample
-time 0 therefore holds both ports for two cycles, and the input takes the 24 such words of a block-set at one word
-every two cycles. A block-set needs at least 408 cycles at the input, well inside 864. The same tracker word is
+On sample time 0 the two stepped words are written back on both ports five cycles after the read, so the 24 words
+of sample time 0 pass in bursts of five reads and five writes. Each holds both ports for two cycles, and the input
+takes them at one word every two cycles on average. A block-set needs at least 408 cycles at the input, well inside 864. The same tracker word is
 next read 24 words later, long after the write.
 
 After each release of rst_n the unit writes the start state (median 0, MAD 127.5) to all 48 words, on both
@@ -116,8 +116,8 @@ n + 6     lane operand registers
 
 The latency is 6 cycles against the limit of 7. The longest spine wire is about 1,000 um, from the scheduler
 column at mid-height to the pins of partition 0 or 3, so one stage in the wire keeps each segment far below the
-rule of one stage per 1.5 mm. spine_hold from the four partitions is ORed in a return register next to the
-scheduler.
+rule of one stage per 1.5 mm. spine_hold from the four partitions passes a register at each partition's end of the spine and is
+ORed into a second register next to the scheduler, which issues no beat in a cycle where that register is high.
 
 Dump merge
 ~~~~~~~~~~
@@ -229,21 +229,24 @@ The reader stops while the queue and the reads in flight fill it.
 Holds
 ~~~~~
 
-The partition counts in global indices. W is the global index of the first word of the tile in the lanes, and R the
-index of the next total the reader will read. A first-block write of word G overwrites G - 512, so it is safe once
-R > G - 512. Both are kept modulo 1,024, since W - R never exceeds 512.
+The partition numbers tiles in one sequence over integrations: tile T = 27 x (integration number) + 9 x channel
++ slot, modulo 64. Since each integration starts 432 words (27 tiles) later in the accumulator, a first-block tile T
+overwrites the words of tile T - 32 of an earlier integration. The dump reader's position R is counted in the same
+tiles, one tile a 16 totals read. During a first block-set spine_hold rises when the tile of the latest beat
+reaches R + 32.
 
-After spine_hold rises, at most 8 beats (128 products) can still reach the lanes: one or two issued before the
-return register stops the scheduler, up to four in the spine and two in the window. That is half a tile, so it is
-enough to check one tile ahead. During a first block-set spine_hold is therefore high while W - R > 480, which keeps
-the tile in the lanes and the next one clear of unread totals.
+A tile completes only at its sample-15 beat, 15 beats after its first. After spine_hold rises, at most 10 more beats
+reach the lanes: 8 through the scheduler's two return registers and the spine, and 2 in the partition's own
+pipeline, so the rule keeps 5 beats of margin. At 8 lanes, N = 2 and dump_ready high the slack between the writes
+and the reader falls to 5 tiles (80 totals, about 320 cycles of dump-port time) at the end of each first
+block-set and never to zero, so no hold is raised. At 6 lanes it falls to 6 tiles.
 
 The hold bank needs no hold. It drains in 16 cycles, and the next tile completes at the earliest 256 / L cycles
 later (32 at 8 lanes, 42.7 at 6), also after a hold is released, because the window never passes more than L
 products a cycle. An assertion checks that no tile completes while the hold bank still holds entries.
 
-spine_hold resets to 1 and falls after the partition's own reset synchronizer releases, so no beat is issued into a
-partition in reset.
+spine_hold resets low. The partition's reset synchronizer releases two cycles after rst_n reaches its pin, and the
+top's scheduler issues no beat in the first 3 cycles after that release.
 
 Memories
 --------
@@ -505,8 +508,12 @@ The die is fixed by the partitions and the strips:
 - W = 1.6 H and (w - 20)(h - 20) = 1,638,000 um2.
 
 This gives h = 580 and w = 2,950, so the partition is about 2,950 x 580 um and the die about 3,970 x 2,480 um.
-The outline is set again at RTL freeze from the measured area by the same two equations, and the floorplan check
-script reports the starting utilization of each partition against 52% (within 2 points).
+
+The floorplan script sizes the outline from the measured netlist instead: the partition at 6 lanes has 510,318 um2
+of standard cells once every flop is counted as its scan flop, so at 52% and 612.36 um of height the partition is
+3,144.00 x 612.36 um, and the die 4,164.00 x 2,609.44 um (1.60:1, run record of the placements). The floorplan check
+script reports the starting utilization of each partition against 52% (within 2 points), and the outline is fixed
+at RTL freeze.
 
 Top
 ~~~

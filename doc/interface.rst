@@ -284,6 +284,45 @@ THRESHOLD, MEDIAN_STEP and MAD_STEP at the next block-set that starts in the bla
 integration's first block-set. Software that needs a value in force for a given block-set writes it, waits for
 STATUS.busy to read 0, and only then sends that block-set.
 
+Shared resources
+----------------
+
+Where two requests can meet on one address or resource, the outcome is fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests that can meet
+     - Outcome
+   * - Corner-turn banks
+     - The packer writing one bank, the scheduler reading the other
+     - Never the same bank. The packer starts a bank only when the scheduler has finished reading it, and
+       sample_ready stays low at word 0 until then
+   * - Tracker macro
+     - The read of one word's two tracker words, the write-back of an earlier word of sample time 0
+     - Never the same address on both ports in one cycle. A read waits while a write-back holds the ports, which
+       shows as sample_ready low for a cycle
+   * - Accumulator macros, port A
+     - The read of the read-modify-write, a dump read
+     - The read-modify-write always wins and the dump reader takes the free cycles. The dump reader never reads a
+       word that a write of the same block-set has yet to make, and a first-block write never overwrites a total
+       not yet read (spine_hold)
+   * - Accumulator macros, port B
+     - Writes only
+     - One write a cycle, no conflict
+   * - Dump merge
+     - Four partitions offering beats
+     - Round robin among the partitions that offer a beat of the integration being dumped. The order of beats
+       inside an integration is therefore free. A partition that has sent its last total waits until all four have
+   * - APB registers and the handshake
+     - An APB write while a configuration transfer is in flight
+     - The register takes the write at once and reads back the new value. The transfer in flight carries the
+       values held when it started, STATUS.busy stays 1, and a new transfer with the new values follows
+   * - APB and presetn
+     - An APB access while presetn is asserted
+     - apb_pready is low, so the access waits and completes after release with the reset values
+
 Test ports
 ----------
 

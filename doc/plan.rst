@@ -447,9 +447,9 @@ unchanged. The 0.6 ns margin covers the update's 12% more capacitance on Metal1 
 the partition tree), and the ECO measures insertion again. Trees use sg13g2_buf_2 and larger only, so the kit
 update bans no cell in them.
 
-The SRAM clock pins hang on an early branch that leads their registers by at least 1.0 ns at slow. The lead also
-widens the read paths, while register-to-SRAM paths keep about 6 ns after the lead, the SRAM setup of up to 0.5
-ns and the derate.
+The SRAM clock pins hang on an early branch that leads their registers by at least 1.0 ns at slow. The early
+clock also widens the read paths, while register-to-SRAM paths keep about 6 ns after the early clock, the SRAM
+setup of up to 0.5 ns and the derate.
 
 Each partition has one root clock gate (`xeng_clock_gate`) at its clock pin. The boundary registers stay on the
 ungated clock, and the gate is enabled by the registered spine_valid ORed with busy flags for the window, lanes,

@@ -1,3 +1,4 @@
+// Self-checking testbench of xeng_top, written from the interface specification.
 module xeng_tb;
 
   // sizes

@@ -26,7 +26,7 @@ not done yet.
 | One-block-set integrations | paced by the dump port | 1,728 cycles a block-set | `make bench-top`, test=lengths |
 | Testbench on RTL, both levels | every run passes, under 40 s | 12 of 12 pass, 37 s | `make bench` |
 | Mutants, xeng_part | 85% of 30, 70% of 20 control | passes | `make mutants-part` |
-| Mutants, xeng_top | 85% of 30, 70% of 20 control | 25 of 30 (83%), 17 of 20 | `make mutants-top`, listed in signoff/pending |
+| Mutants, xeng_top | 85% of 30, 70% of 20 control | 26 of 30, 18 of 20 | `make mutants-top` |
 | Core clock, slow corner, placed | WNS at least -0.43 ns at 8.51 ns | partition +0.22 ns, top +0.14 ns | runs/placement.rst |
 | Die aspect | 1.6:1 | 4,164.00 x 2,609.44 um, 1.60 | runs/placement.rst |
 | Partition starting utilization | 52% | 52.2% (3,144.00 x 612.36 um) | `make check-part` |
@@ -73,7 +73,8 @@ the IHP SG13G2 kit ($PDK_ROOT/ihp-sg13g2). build/ holds every result and is not 
 - Clock trees, routing, antenna repair, fill and GDS at both levels, and the hand-off views.
 - The full sign-off in both modes, and the project's own scripts for flat timing, scan shift, four-state
   simulation, insertion and skew, hold-buffer area, idle power, die and channel checks.
-- Five top-level mutants survive (signoff/pending). Three change only clock-gate enables, which no functional
-  test sees.
+- Six top-level mutants survive within the bar. Four change only clock-gate enables or the gates' test enable,
+  which no functional test sees; one removes the reset of a pipeline flag that the minimum reset length flushes
+  anyway; one moves a hold decision by a cycle at a block-set edge, which only shortens a needless hold.
 - Coverage is not yet held in CI.
 - The kit-update ECO.

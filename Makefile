@@ -32,10 +32,10 @@ model-test:
 bench: bench-part bench-top
 
 bench-part:
-	$(SIGNOFF) signoff/xeng_part.toml --only lock,design,bench --out build/checks/xeng_part.bench -j 2
+	$(SIGNOFF) signoff/xeng_part.toml --only lock,design,bench,coverage --out build/checks/xeng_part.bench -j 2
 
 bench-top:
-	$(SIGNOFF) signoff/xeng_top.toml --only lock,design,bench --out build/checks/xeng_top.bench -j 2
+	$(SIGNOFF) signoff/xeng_top.toml --only lock,design,bench,coverage --out build/checks/xeng_top.bench -j 2
 
 mutants-top:
 	$(SIGNOFF) signoff/xeng_top.toml --only mutants --out build/checks/xeng_top.mutants -j 4

@@ -25,6 +25,7 @@ not done yet.
 | Throughput, vector_cycles x lanes | at most 144 | 24 x 6 = 144 | `make bench-top`, test=workload |
 | One-block-set integrations | paced by the dump port | 1,728 cycles a block-set | `make bench-top`, test=lengths |
 | Testbench on RTL, both levels | every run passes, under 40 s | 12 of 12 pass, 37 s | `make bench` |
+| Line and branch coverage | 90% each | top 100% and 99.6%, partition 100% and 98.9% | `make bench` |
 | Mutants, xeng_part | 85% of 30, 70% of 20 control | passes | `make mutants-part` |
 | Mutants, xeng_top | 85% of 30, 70% of 20 control | 26 of 30, 18 of 20 | `make mutants-top` |
 | Core clock, slow corner, placed | WNS at least -0.43 ns at 8.51 ns | partition +0.22 ns, top +0.14 ns | runs/placement.rst |
@@ -43,7 +44,7 @@ The test command, which CI runs through .ci/run, is:
     make ci
 
 It checks that LANES accepts only 6 and 8, runs the reference model's self-checks, runs
-`signoff run --only lock,design,bench` and the mutants at both levels, takes the partition through synthesis and
+`signoff run --only lock,design,bench,coverage` and the mutants at both levels, takes the partition through synthesis and
 global placement (the stages stop on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), synthesizes the top, runs `signoff run --early` on both levels, and holds the
 placed partition to the floorplan and scan targets with flow/check_floorplan.tcl.
@@ -76,5 +77,4 @@ the IHP SG13G2 kit ($PDK_ROOT/ihp-sg13g2). build/ holds every result and is not 
 - Six top-level mutants survive within the bar. Four change only clock-gate enables or the gates' test enable,
   which no functional test sees; one removes the reset of a pipeline flag that the minimum reset length flushes
   anyway; one moves a hold decision by a cycle at a block-set edge, which only shortens a needless hold.
-- Coverage is not yet held in CI.
 - The kit-update ECO.

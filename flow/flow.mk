@@ -34,7 +34,7 @@ check = cd $(XENG_ROOT) && $(call stage_env,$(1)) FLOW_CHECK_STAGE=$(CHECK_STAGE
   openroad -no_init -threads $(FLOW_THREADS) -exit flow/check_floorplan.tcl > $(FLOW_BUILD)/$(1)/$(FLOW_VARIANT)/check_floorplan.log 2>&1; \
   status=$$?; grep -E '^(PASS|FAIL|check_floorplan|Error)' $(FLOW_BUILD)/$(1)/$(FLOW_VARIANT)/check_floorplan.log; exit $$status
 
-.PHONY: synth-part floorplan-part gpl-part place-part abstract-part check-part
+.PHONY: synth-part floorplan-part gpl-part place-part cts-part grt-part route-part abstract-part check-part
 .PHONY: synth-top floorplan-top gpl-top place-top check-top
 
 # PARTITION
@@ -46,12 +46,18 @@ PART_PDN := $(PART_DIR)/pdn.$(call stage_hash,$(PART_SCAN),$(XENG_ROOT)/flow/xen
 PART_GPL := $(PART_DIR)/gpl.$(call stage_hash,$(PART_PDN),$(addprefix $(XENG_ROOT)/flow/,global_place.tcl scan_stitch.tcl))
 PART_DPL := $(PART_DIR)/dpl.$(call stage_hash,$(PART_GPL),$(XENG_ROOT)/flow/detail_place.tcl)
 PART_ABSTRACT := $(PART_DIR)/abstract.$(call stage_hash,$(PART_DPL),$(XENG_ROOT)/flow/abstract.tcl)
+PART_CTS := $(PART_DIR)/cts.$(call stage_hash,$(PART_DPL),$(addprefix $(XENG_ROOT)/flow/xeng_part/,cts.tcl cts_repair.tcl))
+PART_GRT := $(PART_DIR)/grt.$(call stage_hash,$(PART_CTS),$(XENG_ROOT)/flow/xeng_part/route.tcl)
+PART_ROUTE := $(PART_DIR)/route.$(call stage_hash,$(PART_GRT),$(XENG_ROOT)/flow/xeng_part/route.tcl)
 
 synth-part: $(PART_SYNTH)
 floorplan-part: $(PART_FLOORPLAN)
 gpl-part: $(PART_GPL)
 place-part: $(PART_DPL)
 abstract-part: $(PART_ABSTRACT)
+cts-part: $(PART_CTS)
+grt-part: $(PART_GRT)
+route-part: $(PART_ROUTE)
 
 $(PART_SYNTH):
 	@test -n "$(XENG_PART_FILES)" || { echo "flow: no source files for xeng_part"; exit 1; }
@@ -92,6 +98,24 @@ $(PART_ABSTRACT): $(PART_DPL)
 	$(call stage,xeng_part,flow/abstract.tcl,4_abstract_slow,FLOW_CORNERS=slow)
 	$(call stage,xeng_part,flow/abstract.tcl,4_abstract_typ,FLOW_CORNERS=typ)
 	$(call stage,xeng_part,flow/abstract.tcl,4_abstract_fast,FLOW_CORNERS=fast)
+	touch $@
+
+# The tree is built in one session and timed and repaired in a second.
+$(PART_CTS): $(PART_DPL)
+	rm -f $(PART_DIR)/cts.*
+	$(call stage,xeng_part,flow/xeng_part/cts.tcl,4_1_cts_tree)
+	$(call stage,xeng_part,flow/xeng_part/cts_repair.tcl,4_1_cts)
+	touch $@
+
+# One script serves both routing stages, which FLOW_ROUTE picks.
+$(PART_GRT): $(PART_CTS)
+	rm -f $(PART_DIR)/grt.*
+	$(call stage,xeng_part,flow/xeng_part/route.tcl,5_1_grt,FLOW_ROUTE=global)
+	touch $@
+
+$(PART_ROUTE): $(PART_GRT)
+	rm -f $(PART_DIR)/route.*
+	$(call stage,xeng_part,flow/xeng_part/route.tcl,5_2_route,FLOW_ROUTE=detail)
 	touch $@
 
 check-part: $(PART_GPL)

@@ -2,9 +2,11 @@ Runs
 ====
 
 One line a run that decided something. WNS and TNS are setup at the slow corner (1.08 V, 125 C) with 5% OCV and
-the clock uncertainty, from the flow's own timing on placement parasitics and ideal clocks, so hold is not yet
-meaningful and is left out until the clock tree exists. Overflow and DRC count need routing and are not yet
-measured. Areas are standard cells and macros in um2.
+the clock uncertainty, from the flow's own timing. The placement rows use placement parasitics and ideal clocks,
+so their hold is left out. From the clock tree on, clocks are propagated and hold is the worst of the slow and fast
+corners, on placement parasitics for the clock tree and on the router's estimate for global routing. Overflow is
+counted from global routing on, and the DRC count is the detailed router's. Areas are standard cells and macros in
+um2.
 
 =======================  ==================  ==============  ========  =======  ======  ========  =====  =========
 Run                      Level, variant      Stage reached   WNS (ns)  TNS      Hold    Overflow  DRC    Area
@@ -14,8 +16,12 @@ lane count, 6 lanes      xeng_part, lanes6   synthesis       n/a       n/a      
 first placement          xeng_part, base     detailed place  +0.04     0.00     n/a     n/a       n/a    1,008,748
 placement at 1.6:1       xeng_part, base     detailed place  +0.22     0.00     n/a     n/a       n/a    1,005,070
 top placement at 1.6:1   xeng_top, base      detailed place  +0.14     0.00     n/a     n/a       n/a    n/a
+partition clock tree     xeng_part, base     clock tree      +0.05     0.00     +0.04   n/a       n/a    1,039,444
+partition global route   xeng_part, base     global route    +0.01     0.00     +0.05   0         n/a    1,039,573
+partition detailed route xeng_part, base     detailed route  n/a       n/a      n/a     0         0      n/a
 =======================  ==================  ==============  ========  =======  ======  ========  =====  =========
 
-Records: lane_count.rst (the two synthesis runs), placement.rst (the three placements). The pictures
-xeng_part_placed.png and xeng_top_placed.png are drawn by `make pictures` (flow/layout_picture.py) from the last
-two placements.
+Records: lane_count.rst (the two synthesis runs), placement.rst (the three placements), clock_tree.rst (the
+partition's clock tree and its macro clock lead), routing.rst (the partition's global and detailed routing). The
+pictures xeng_part_placed.png and xeng_top_placed.png are drawn by `make pictures` (flow/layout_picture.py) from
+the last two placements.

@@ -15,9 +15,9 @@ table (doc/design_review.rst).
 
 ## Status
 
-Figures come from commit `COMMIT`, the runs named in the table, and the records in runs/. The design is at its
-first placement: it is not signed off. Clock trees, routing, GDS, the full sign-off and the kit-update ECO are
-not done yet.
+Figures come from commit `COMMIT`, the runs named in the table, and the records in runs/. Both levels are placed;
+the partition also has its clock tree and a detailed route. The design is not signed off: the top's clock tree and
+routing, GDS, the full sign-off and the kit-update ECO are not done yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,8 +34,11 @@ not done yet.
 | Partition channels | at most 40 um | 39.84 um | `make check-top` |
 | Scan chains | 4 a partition, 4 at top | 4 of 1,000 to 1,002 flops; top 3 on clk, 1 on pclk | `make check-part`, `make check-top` |
 | Setup uncertainty, derates, port budgets | as locked | signoff --early passes both levels | `make early` |
-| Insertion delay, skew, hold buffers, IR, idle power | see plan | not measured yet (no clock tree) | none |
-| DRC, LVS, antennas | clean | not run yet (no routing) | none |
+| Partition clock insertion, slow | at most 3.0 ns in the partition (5.1 ns cap overall) | 2.95 ns, flow estimate, partition only | runs/clock_tree.rst |
+| SRAM clock lead over its registers | at least 1.0 ns slow | 1.06 to 1.10 ns slow, 0.42 to 0.47 ns fast | runs/clock_tree.rst |
+| Hold buffers | under 10% of cell area | 202 buffers, 0.31%, partition only | runs/clock_tree.rst |
+| Partition routing | no overflow, no DRC | 0 overflow, 0 router markers, 0 antenna violations; sign-off decks not run | runs/routing.rst |
+| Top clock tree and routing, IR, idle power, DRC and LVS decks | see plan | not done yet | none |
 
 ## Building and testing
 
@@ -50,7 +53,8 @@ macro or an unconnected supply), synthesizes the top, runs `signoff run --early`
 placed partition to the floorplan and scan targets with flow/check_floorplan.tcl.
 
 Other targets: `make place-part`, `make place-top` (both levels through detailed placement, with the partition's
-abstract), `make check-part`, `make check-top`, `make pictures`, `make bench`, `make mutants-top`.
+abstract), `make cts-part`, `make grt-part`, `make route-part` (the partition's clock tree, global and detailed
+routing), `make check-part`, `make check-top`, `make pictures`, `make bench`, `make mutants-top`.
 
 Tools: the project needs the installed `signoff` command, which is its sign-off, together with
 OpenROAD-flow-scripts ($FLOW_HOME), OpenROAD, Yosys with read_slang, Verilator, KLayout, Python 3 with NumPy, and
@@ -71,7 +75,8 @@ the IHP SG13G2 kit ($PDK_ROOT/ihp-sg13g2). build/ holds every result and is not 
 
 ## Open items
 
-- Clock trees, routing, antenna repair, fill and GDS at both levels, and the hand-off views.
+- The top's clock tree and routing, post-route extraction and timing of the partition, GDS at both levels, and
+  the hand-off views.
 - The full sign-off in both modes, and the project's own scripts for flat timing, scan shift, four-state
   simulation, insertion and skew, hold-buffer area, idle power, die and channel checks.
 - Six top-level mutants survive within the bar. Four change only clock-gate enables or the gates' test enable,

@@ -15,7 +15,7 @@ table (doc/design_review.rst).
 
 ## Status
 
-Figures come from commit `COMMIT`, the runs named in the table, and the records in runs/. Both levels are placed;
+Figures come from commit `be1113e` and the runs named in the table, with records in runs/. The RTL is unchanged since `b2b8321` and the stages through detailed placement since `79eab71`. Both levels are placed;
 the partition also has its clock tree and a detailed route. The design is not signed off: the top's clock tree and
 routing, GDS, the full sign-off and the kit-update ECO are not done yet.
 

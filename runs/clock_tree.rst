@@ -24,8 +24,8 @@ only:
      u_clock_gate.u_cell/CLK late 1.017
 
 Cause: the clock pin is at the west edge, the gate ends up 1,600 um east of it and the farthest macro pin
-2,450 um, so the macros need about as much wire as the registers beside them. The lead came only from the tree's
-clustering levels. Holding the gate at the pin did not help (insertion 3.17 ns, lead 0.18 ns), because the
+2,450 um, so the macros need about as much wire as the registers beside them. The clock lead came only from the tree's
+clustering levels. Holding the gate at the pin did not help (insertion 3.17 ns, clock lead 0.18 ns), because the
 gate's output then drove the whole trunk.
 
 Fix, in flow/xeng_part/cts.tcl:
@@ -40,22 +40,19 @@ Fix, in flow/xeng_part/cts.tcl:
   between two buf_16 of eight loads.
 - Hold is repaired with 40 ps of margin, with the delay cells, sg13g2_buf_1 and sg13g2_inv_1 set dont_use.
 
-==============================================  ============  ==============  ==============
-Figure (slow corner unless stated)              300 um tree   Metal4, 600 um  Final
-==============================================  ============  ==============  ==============
-insertion, registers, late max (ns)             2.73          2.35            2.95
-insertion at fast, late max (ns)                1.53          1.13            1.33
-register clock arrival, 1st percentile (ns)     2.27          1.77            2.41
-macro clock pins, late (ns)                     1.71 - 2.01   1.54 - 1.69     1.50 - 1.55
-lead, imag / real / weight macro (ns)           0.52 / 0.67 /  0.46 / 0.47 /   1.07 / 1.10 /
-                                                0.37          0.32            1.06
-lead at fast, imag / real / weight (ns)         n/a           0.18 / 0.20 /   0.44 / 0.47 /
-                                                              0.12            0.42
-register clock pin slew, max (ns)               n/a           n/a             0.080 (fast
-                                                                              0.048)
-==============================================  ============  ==============  ==============
+=================================================  ==================  ==================  ==================
+Figure (slow corner unless stated)                 300 um tree         Metal4, 600 um      Final
+=================================================  ==================  ==================  ==================
+insertion, registers, late max (ns)                2.73                2.35                2.95
+insertion at fast, late max (ns)                   1.53                1.13                1.33
+register clock arrival, 1st percentile (ns)        2.27                1.77                2.41
+macro clock pins, late (ns)                        1.71 - 2.01         1.54 - 1.69         1.50 - 1.55
+clock lead, imag / real / weight macro (ns)        0.52 / 0.67 / 0.37  0.46 / 0.47 / 0.32  1.07 / 1.10 / 1.06
+clock lead at fast, imag / real / weight (ns)      n/a                 0.18 / 0.20 / 0.12  0.44 / 0.47 / 0.42
+register clock pin slew, max, slow / fast (ns)     n/a                 n/a                 0.080 / 0.048
+=================================================  ==================  ==================  ==================
 
-The lead is the earliest arrival (0.95 derate) at the registers that drive each macro's inputs, 379 registers
+The clock lead is the earliest arrival (0.95 derate) at the registers that drive each macro's inputs, 379 registers
 each, less the latest arrival (1.05 derate) at its clock pins. The macro clock pins see a slew of 45 ps at the
 slow corner.
 
@@ -85,7 +82,7 @@ cell area with macros (um2)                 n/a               1,039,444
 ==========================================  ================  ================
 
 The hold margin of 40 ps holds at both corners. The worst hold paths left are the spine inputs into beat_data
-at the fast corner (+0.05 ns at global route). Macro input hold is met with the lead alone. The worst check at a
+at the fast corner (+0.05 ns at global route). Macro input hold is met with the clock lead alone. The worst check at a
 macro pin after repair is u_acc.total_weight[5] into u_weight B_DIN[5] at the fast corner, +0.22 ns.
 
 Unchecked
@@ -96,7 +93,7 @@ Unchecked
 - The figures rest on placement parasitics with Metal4's wire model. They hold only if the clock nets stay on
   Metal4 and Metal5 after detailed routing. Insertion at global route is 2.73 ns at slow and 1.24 ns at fast.
 - Insertion uses 2.95 of the 3.0 ns budget. The kit update's 12% more capacitance on Metal1 to Metal5 will take
-  it over unless the ECO shortens the root chain by one buffer, which costs about 0.1 ns of lead.
+  it over unless the ECO shortens the root chain by one buffer, which costs about 0.1 ns of clock lead.
 - Placement left sg13g2_buf_1 cells in data paths (for example fanout15696 on the weighted_start fanout). They
   are outside the tree and its repair, and the ECO must swap them.
 - Sign-off's clock-pin slew limit of 150 ps at the typical corner was not measured. The flow's worst is 80 ps at

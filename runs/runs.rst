@@ -8,18 +8,18 @@ corners, on placement parasitics for the clock tree and on the router's estimate
 counted from global routing on, and the DRC count is the detailed router's. Areas are standard cells and macros in
 um2.
 
-=======================  ==================  ==============  ========  =======  ======  ========  =====  =========
-Run                      Level, variant      Stage reached   WNS (ns)  TNS      Hold    Overflow  DRC    Area
-=======================  ==================  ==============  ========  =======  ======  ========  =====  =========
-lane count, 8 lanes      xeng_part, lanes8   synthesis       n/a       n/a      n/a     n/a       n/a    960,496
-lane count, 6 lanes      xeng_part, lanes6   synthesis       n/a       n/a      n/a     n/a       n/a    924,571
-first placement          xeng_part, base     detailed place  +0.04     0.00     n/a     n/a       n/a    1,008,748
-placement at 1.6:1       xeng_part, base     detailed place  +0.22     0.00     n/a     n/a       n/a    1,005,070
-top placement at 1.6:1   xeng_top, base      detailed place  +0.14     0.00     n/a     n/a       n/a    n/a
-partition clock tree     xeng_part, base     clock tree      +0.05     0.00     +0.04   n/a       n/a    1,039,444
-partition global route   xeng_part, base     global route    +0.01     0.00     +0.05   0         n/a    1,039,573
-partition detailed route xeng_part, base     detailed route  n/a       n/a      n/a     0         0      n/a
-=======================  ==================  ==============  ========  =======  ======  ========  =====  =========
+=========================  ==================  ==============  ========  =======  ======  ========  =====  =========
+Run                        Level, variant      Stage reached   WNS (ns)  TNS      Hold    Overflow  DRC    Area
+=========================  ==================  ==============  ========  =======  ======  ========  =====  =========
+lane count, 8 lanes        xeng_part, lanes8   synthesis       n/a       n/a      n/a     n/a       n/a    960,496
+lane count, 6 lanes        xeng_part, lanes6   synthesis       n/a       n/a      n/a     n/a       n/a    924,571
+first placement            xeng_part, base     detailed place  +0.04     0.00     n/a     n/a       n/a    1,008,748
+placement at 1.6:1         xeng_part, base     detailed place  +0.22     0.00     n/a     n/a       n/a    1,005,070
+top placement at 1.6:1     xeng_top, base      detailed place  +0.14     0.00     n/a     n/a       n/a    n/a
+partition clock tree       xeng_part, base     clock tree      +0.05     0.00     +0.04   n/a       n/a    1,039,444
+partition global route     xeng_part, base     global route    +0.01     0.00     +0.05   0         n/a    1,039,573
+partition detailed route   xeng_part, base     detailed route  n/a       n/a      n/a     0         0      n/a
+=========================  ==================  ==============  ========  =======  ======  ========  =====  =========
 
 Records: lane_count.rst (the two synthesis runs), placement.rst (the three placements), clock_tree.rst (the
 partition's clock tree and its macro clock lead), routing.rst (the partition's global and detailed routing). The

@@ -73,9 +73,10 @@ buffers and found no antenna violation. One setup miss is left:
    final |  3 | 11 | 2 | 0 | 1 | +0.0% | -0.851 | -258.4 | -0.9 | 1 | clone_1_u_dump_gate/u_cell/GATE
    worst slack max -0.84, worst slack min -0.01
 
-Placement cloned the dump merge's clock gate, and the clone stands far from the enable register: its enable
-crosses 1.64 ns of wire on one buffer. The fix for the next pass is to keep the unit gates from being cloned
-(dont_touch) and let the tree below the gate carry the fanout.
+The tree builder cloned the dump merge's clock gate (the log of the tree stage names clonenet_1_dump_clk), and
+the clone stands far from the end of its enable's buffer chain: its enable crosses 1.64 ns of wire on one
+buffer. The next pass (runs/top_route_signoff.rst) takes each gate's enable from the net along that chain whose
+driver lies nearest to it.
 
 Detailed route
 --------------

@@ -249,9 +249,29 @@ set clock_root [get_nets -of_objects [get_pins [driver_of [get_full_name [lindex
 # ROOT BRANCHES
 # The branches to the unit gates and to the free registers' tree run up to 2 mm from the root. On global-route
 # parasitics the root alone drove them with up to 2.9 ns of wire delay, so each gets buf_16 repeaters every
-# 600 um from its far end back to the root, which then drives short stubs only.
+# 600 um from its far end back to the root, which then drives short stubs only. The repeaters follow an L that
+# keeps clear of the macros: a branch into the east strip runs along the band below the partitions and then up
+# the strip, one in the west strip up the logic column beside the SRAMs and then across at its load's height.
+# Spaced on the straight line, repeaters of the branch to the east strip fell inside the partitions, and
+# legalization moved one of them by 1.3 mm after its delay had been counted.
 set root_x $port_x
 set root_y [expr {$core_margin + 5.0}]
+proc branch_point {x y root_x root_y fraction} {
+  global west_strip_width
+  set dx [expr {abs($x - $root_x)}]
+  set dy [expr {abs($y - $root_y)}]
+  set walked [expr {$fraction * ($dx + $dy)}]
+  if {$x > $west_strip_width} {
+    if {$dy > 0 && $walked <= $dy} {
+      return [list $x [expr {$y + ($root_y - $y) * $walked / $dy}]]
+    }
+    return [list [expr {$x + ($root_x - $x) * ($walked - $dy) / $dx}] $root_y]
+  }
+  if {$dx > 0 && $walked <= $dx} {
+    return [list [expr {$x + ($root_x - $x) * $walked / $dx}] $y]
+  }
+  return [list $root_x [expr {$y + ($root_y - $y) * ($walked - $dx) / $dy}]]
+}
 set free_loads {}
 foreach load [get_pins -of_objects $clock_root -filter "direction == input"] {
   set cell [get_full_name [get_cells -of_objects $load]]
@@ -269,8 +289,7 @@ foreach load [get_pins -of_objects $clock_root -filter "direction == input"] {
   for {set i 1} {$i <= $count} {incr i} {
     set fraction [expr {double($i) / $count}]
     insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
-      -location [list [expr {$x + ($root_x - $x) * $fraction}] [expr {$y + ($root_y - $y) * $fraction}]] \
-      -buffer_name clock_branch -net_name clock_branch_wire
+      -location [branch_point $x $y $root_x $root_y $fraction] -buffer_name clock_branch -net_name clock_branch_wire
     set loads [list [get_pins [driver_of [get_full_name [lindex $loads 0]]]/A]]
   }
 }
@@ -374,6 +393,47 @@ foreach gate $gates feed $feeds {
   puts [format "cts: %s with %d stages ahead and %d below, %d sinks at %.2f ns, SRAM lead %.2f ns" \
     [get_full_name $gate] $ahead $behind [llength $sinks] [mean_arrival $sinks] [lead $sinks $sram_sinks]]
 }
+# GATE ENABLES
+# The tree builder moves each unit gate toward its registers and may clone it: it split the dump gate between
+# its 8 registers in the west strip and its 414 in the east, 40 um from the enable's driver. The clone took
+# its enable from the end of the buffer chain that placement had strung to the west strip, so the enable ran
+# there and back, 5.6 ns of wire and buffers (-0.84 ns at global route). Each gate now takes its enable from
+# the net along that chain whose driver lies nearest to it. Buffering the enables again with repair_design
+# instead added 712 buffers over the whole top, one of which legalization moved by 1.3 mm.
+set buffer_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+proc distance {iterm_a iterm_b} {
+  lassign [$iterm_a getAvgXY] found ax ay
+  lassign [$iterm_b getAvgXY] found bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set moved_enables 0
+foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
+  set iterm [[$block findInst [get_full_name $gate]] findITerm GATE]
+  set net [$iterm getNet]
+  set best $net
+  set best_distance Inf
+  while {[$net getFirstOutput] ne "NULL"} {
+    set d [distance $iterm [$net getFirstOutput]]
+    if {$d < $best_distance} {
+      set best $net
+      set best_distance $d
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] ni $buffer_masters} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$best ne [$iterm getNet]} {
+    $iterm disconnect
+    $iterm connect $best
+    incr moved_enables
+    puts [format "cts: %s takes its enable from %s, %.0f um away" [get_full_name $gate] [$best getName] \
+      [expr {$best_distance / 1e3}]]
+  }
+}
+puts "cts: $moved_enables gate enables taken nearer their source"
+
 detailed_placement
 
 write_db $run_dir/4_1_cts_tree.odb

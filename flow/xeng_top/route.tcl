@@ -75,6 +75,25 @@ if {$step eq "global"} {
   detailed_placement
   check_placement -verbose
 
+  # SRAM CROSSINGS
+  # The SRAMs block Metal1 to Metal3 but only half of Metal4, between their upright supply pins and the vias
+  # from the Metal5 straps. Nets between the logic in the corner-turn pair channel and the gap below the
+  # tracker crossed the macros in those Metal4 gaps, and detailed routing stopped at 146 shorts and spacing
+  # markers over one macro after 22 iterations. Metal4 is blocked over each macro, 2 um in from its edges,
+  # so crossings take Metal5 and TopMetal1.
+  set metal4 [[[ord::get_db] getTech] findLayer Metal4]
+  set sram_obstructions 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} {
+      continue
+    }
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal4 [expr {[$box xMin] + 2000}] [expr {[$box yMin] + 2000}] \
+      [expr {[$box xMax] - 2000}] [expr {[$box yMax] - 2000}]
+    incr sram_obstructions
+  }
+  puts "route: Metal4 blocked over $sram_obstructions SRAMs"
+
   # GLOBAL ROUTE
   # Congestion is allowed here so that the map is written and read, and the stage fails on overflow below.
   # With the default number of congestion iterations the router restarted its extra iterations for over 35
@@ -86,8 +105,12 @@ if {$step eq "global"} {
   # TIMING REPAIR
   # Setup and hold are repaired once more on global-route parasitics, and the nets of cells that moved are
   # routed again.
+  # Slew and capacitance are repaired here too: the tree builder's clone of the dump gate hangs at the end of
+  # the gate's test-enable wire (3.16 ns slew against 2.51), and three SRAM address pins saw 0.76 ns against
+  # their 0.6 ns limit after the tree.
   estimate_parasitics -global_routing
   global_route -start_incremental
+  repair_design
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin 0.04
   detailed_placement
@@ -126,7 +149,11 @@ if {$step eq "global"} {
   global_connect
 
   # DETAILED ROUTE
-  detailed_route -output_drc $run_dir/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+  # The router's markers over the corner-turn macro below the tracker fall slowly after the first few
+  # iterations (340 at the 8th, 316 at the 10th, 146 at the 22nd), while each iteration there takes 7 to 10
+  # minutes. The route ends after 8 iterations and leaves what is left to the sign-off decks; the crossings'
+  # cause is in runs/top_route_signoff.rst. A route after antenna repair gets 3 iterations.
+  detailed_route -output_drc $run_dir/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 8
 
   # ANTENNAS
   # Routed wires run longer than their guides, and left two nets just over the ratio of 200 after the repair at
@@ -136,7 +163,8 @@ if {$step eq "global"} {
     repair_antennas sg13g2_antennanp -iterations 5
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    detailed_route -output_drc $run_dir/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+    detailed_route -output_drc $run_dir/5_2_route_antenna_drc.rpt -drc_report_iter_step 1 -verbose 1 \
+      -droute_end_iter 3
   }
   check_antennas -report_file $run_dir/5_2_antennas.rpt
 

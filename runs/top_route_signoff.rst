@@ -1,0 +1,76 @@
+Top clock tree again, routing, GDS and sign-off
+===============================================
+
+The top was taken again from its placement (unchanged, floorplan of commit `297ba13`) through the clock tree
+(`make cts-top`), global routing (`make grt-top`) and detailed routing (`make route-top`), eight threads,
+FLOW_VARIANT base, then through `make final-top gds-top abstract-top` and `signoff run signoff/xeng_top.toml`.
+
+Clock tree
+----------
+
+Two faults of the last tree were mended in flow/xeng_top/cts.tcl:
+
+- The tree builder, not placement, had cloned the dump merge's clock gate: its 8 registers stand in the west
+  strip, beside the configuration logic that reads the Gray-coded integration number, and its other 414 in the
+  east strip beside the dump port. The clone took its enable from the far end of the buffer chain that placement
+  had strung to the west strip, so the enable ran across the die and back (5.6 ns, -0.84 ns at global route).
+  Each gate now takes its enable from the net along that chain whose driver lies nearest to it: the clone from
+  90 um away, the original from 122 um. Buffering the enables again with repair_design was tried first and
+  dropped: it added 712 buffers over the whole top.
+- The repeaters of the root branches were spaced on the straight line from the root to the far load, so those of
+  the branch to the east strip fell inside the partitions. They now follow an L: into the east strip along the
+  band below the partitions and then up the strip, in the west strip up the logic column and then across.
+
+The tree script's lines:
+
+.. code-block:: text
+
+   cts: 223 SRAM outputs buffered beside their macros
+   cts: partition pins at 1.08 ns, register target 3.13 ns
+   cts: free registers behind 6 delay stages, 135 sinks at 3.13 ns
+   cts: u_blank_gate/u_cell with 4 stages ahead and 7 below, 920 sinks at 3.10 ns, SRAM lead 1.32 ns
+   cts: u_dump_gate/u_cell with 16 stages ahead and 0 below, 8 sinks at 3.13 ns, SRAM lead inf ns
+   cts: u_pack_gate/u_cell with 4 stages ahead and 9 below, 61 sinks at 3.17 ns, SRAM lead 1.20 ns
+   cts: u_sched_gate/u_cell with 11 stages ahead and 0 below, 1354 sinks at 3.11 ns, SRAM lead inf ns
+   cts: clone_1_u_dump_gate/u_cell with 7 stages ahead and 0 below, 414 sinks at 3.07 ns, SRAM lead inf ns
+   cts: u_dump_gate/u_cell takes its enable from u_dump_gate/net12594, 122 um away
+   cts: clone_1_u_dump_gate/u_cell takes its enable from u_dump_gate/net10687, 90 um away
+   cts: 376 hold buffers, 3411 um2, 0.81% of 421534 um2 of standard cells
+
+After the repair step the worst setup slack was -0.31 ns, from the dump_ready port to the Gray-coded
+integration number in the west strip (two wire buffers of 1.08 and 1.53 ns on the way), and hold +0.04 ns.
+Legalization after the tree still moved one cell by 1,293 um: the tree builder put the root buffer of the free
+registers' tree (135 registers in both strips) in the middle of the partition stack, and it went to the band
+below, so that its net spans 2.87 mm. The delay stages were counted before that move. This is left as a
+weakness; the sign-off timing below includes it.
+
+Global route
+------------
+
+Global routing blocks Metal4 over each SRAM (see below) and repairs slew and capacitance as well as timing on the
+router's parasitics, since the tree builder's clone hangs at the end of the dump gate's test-enable wire (3.16 ns
+slew against 2.51). It ended with no overflow, setup +0.05 ns and hold +0.04 ns after 21 slew buffers and 342
+hold buffers, 51 diodes and no antenna violation. Six SRAM input pins were still over their slew limits on the
+router's parasitics (worst A_DIN[18] of g_macro[2], 0.55 ns against 0.38).
+
+The first detailed route of the last pass had stopped at 146 markers over the corner-turn macro g_macro[1] (x 360
+to 560 um, y 1,000 to 1,135 um). The nets there join logic in the pair channel below that macro with logic in the
+gap below the tracker above it: the blanking unit's power sums, corner-turn and input nets and register-tree
+leaves. The macro covers only half of Metal4, between its upright supply pins, and the router took those gaps.
+With Metal4 blocked over every macro the markers moved to TopMetal1 (252 of 378 at the fifth iteration), whose
+tracks stand 2.28 um apart while a wire needs 1.64 um of width and as much spacing. Reserving Metal5 and TopMetal1
+over the macros in the global router, so that it would send crossings round the stack, overflowed at the macros'
+west edge instead (four threads, judged at global route only):
+
+=======================================  ==========================
+Reserve over each SRAM, Metal5 and TM1   Global-route overflow
+=======================================  ==========================
+none (Metal4 blocked only)               0
+0.3                                      533 (524 on TopMetal1)
+0.45                                     553 (545 on TopMetal1)
+0.6                                      515 (512 on TopMetal1)
+=======================================  ==========================
+
+The cause is the floorplan: placement spreads the blanking and input logic over the pair channel and the gap on
+both sides of one macro. The route therefore goes on without the reserve and ends after 15 iterations, and what
+the router leaves is judged by the sign-off decks.

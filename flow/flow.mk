@@ -259,21 +259,28 @@ check-floorplan-selftest: $(PART_GPL) $(TOP_DPL)
 	! $(MAKE) check-top CHECK_STAGE=3_2_detail_place FLOW_CHECK_CASE=tests/cases/check_floorplan/stretched_die.tcl
 
 # LAYOUT PICTURES
-# Small PNGs of the placed levels for runs/, drawn by KLayout from a DEF of the detailed placement.
-.PHONY: pictures
+# Small PNGs of the levels for runs/, drawn by KLayout from a DEF of the detailed placement (pictures) or of the
+# final database (pictures-final), with the routed Metal5 and TopMetal1 wires of the latter.
+.PHONY: pictures pictures-final
 PICTURE_DIR := $(FLOW_BUILD)/pictures
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 picture_lefs = $(PLATFORM_LEF)/sg13g2_tech.lef,$(PLATFORM_LEF)/sg13g2_stdcell.lef,$(1)
+# picture: level, macro LEFs, width in pixels, stage, name of the picture
 picture = mkdir -p $(PICTURE_DIR) && \
-  echo "read_db $(FLOW_BUILD)/$(1)/$(FLOW_VARIANT)/3_2_detail_place.odb; write_def $(PICTURE_DIR)/$(1).def" > $(PICTURE_DIR)/$(1).tcl && \
-  openroad -no_init -exit $(PICTURE_DIR)/$(1).tcl > $(PICTURE_DIR)/$(1).log 2>&1 && \
-  klayout -zz -r $(XENG_ROOT)/flow/layout_picture.py -rd def=$(PICTURE_DIR)/$(1).def \
-    -rd lefs=$(call picture_lefs,$(2)) -rd png=$(XENG_ROOT)/runs/$(1)_placed.png -rd width=$(3)
+  echo "read_db $(FLOW_BUILD)/$(1)/$(FLOW_VARIANT)/$(4).odb; write_def $(PICTURE_DIR)/$(1)_$(5).def" > $(PICTURE_DIR)/$(1)_$(5).tcl && \
+  openroad -no_init -exit $(PICTURE_DIR)/$(1)_$(5).tcl > $(PICTURE_DIR)/$(1)_$(5).log 2>&1 && \
+  klayout -zz -r $(XENG_ROOT)/flow/layout_picture.py -rd def=$(PICTURE_DIR)/$(1)_$(5).def \
+    -rd lefs=$(call picture_lefs,$(2)) -rd png=$(XENG_ROOT)/runs/$(1)_$(5).png -rd width=$(3)
+PART_PICTURE_LEFS := $(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+TOP_PICTURE_LEFS := $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef$(comma)$(PART_DIR)/xeng_part.lef
 
 pictures: $(PART_DPL) $(TOP_DPL)
-	$(call picture,xeng_part,$(SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef,900)
-	$(call picture,xeng_top,$(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef$(comma)$(PART_DIR)/xeng_part.lef,700)
+	$(call picture,xeng_part,$(PART_PICTURE_LEFS),900,3_2_detail_place,placed)
+	$(call picture,xeng_top,$(TOP_PICTURE_LEFS),700,3_2_detail_place,placed)
+
+pictures-final: $(PART_FINAL) $(TOP_FINAL)
+	$(call picture,xeng_top,$(TOP_PICTURE_LEFS),700,6_final,routed)
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty for each corner, netlist, SPEF and the constraints of each mode, for both levels.

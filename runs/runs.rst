@@ -27,14 +27,21 @@ top, 80 um bands           xeng_top, base      global route    n/a       n/a    
 top, tracker flush left    xeng_top, base      global route    n/a       n/a      n/a     406       n/a    n/a
 top, sample pins at gap    xeng_top, base      global route    -0.84     -0.84    -0.01   0         n/a    n/a
 top detailed route         xeng_top, base      stopped         n/a       n/a      n/a     0         146    n/a
+top tree, enables mended   xeng_top, base      clock tree      -0.31     -2.03    +0.04   n/a       n/a    n/a
+top global route, Metal4   xeng_top, base      global route    +0.05     0.00     +0.04   0         n/a    n/a
+top detailed route, 8 it.  xeng_top, base      detailed route  n/a       n/a      n/a     0         665    n/a
+top extracted              xeng_top, base      final           -0.72     -1.85    -0.12   0         665    8,805,649
+top sign-off 1             xeng_top, base      sign-off        -1.326    n/a      -0.152  0         103    n/a
 =========================  ==================  ==============  ========  =======  ======  ========  =====  =========
 
 The sign-off rows give sign-off's own worst slacks over both modes and the three corners, with its max-RC
-extraction. The top's global-route rows give the overflow after three or ten congestion iterations, judged
+extraction; the top's sign-off row counts the DRC deck's markers. The top's global-route rows give the overflow after three or ten congestion iterations, judged
 before each full run.
 
 Records: lane_count.rst (the two synthesis runs), placement.rst (the three placements), clock_tree.rst (the
 partition's clock tree and its macro clock lead), routing.rst (the partition's global and detailed routing),
 partition_signoff.rst (extraction, the ECO and both sign-off runs), top_floorplan_routing.rst (the top's tree and
-the floorplans that its global route called for). The pictures xeng_part_placed.png and xeng_top_placed.png are
-drawn by `make pictures` (flow/layout_picture.py) from the last placement of each level.
+the floorplans that its global route called for), top_route_signoff.rst (the top's tree again, its routing, GDS
+and first sign-off run). The pictures xeng_part_placed.png and xeng_top_placed.png are
+drawn by `make pictures` (flow/layout_picture.py) from the last placement of each level, and
+xeng_top_routed.png by `make pictures-final` from the top's final database of the run top_route_signoff.rst.

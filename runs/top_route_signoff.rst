@@ -72,5 +72,75 @@ none (Metal4 blocked only)               0
 =======================================  ==========================
 
 The cause is the floorplan: placement spreads the blanking and input logic over the pair channel and the gap on
-both sides of one macro. The route therefore goes on without the reserve and ends after 15 iterations, and what
-the router leaves is judged by the sign-off decks.
+both sides of one macro. The route therefore goes on without the reserve. Its markers fell as 8,818, 1,535,
+1,176, 432, 382, 378, 359, 340, 323 and 316 over the first ten iterations, the later ones taking 7 to 8 minutes
+each, so the route now ends after 8 iterations and what the router leaves is judged by the sign-off decks.
+
+Detailed route and final stage
+------------------------------
+
+The route ended after its 9 iterations (0 to 8) with 323 markers. The router then found 27 nets over the
+antenna ratio; 32 diodes went in, and the route after them, held to 3 iterations, ended with 665 markers, every
+one of them over g_macro[1] (x 0 to 600 um, y 1,000 to 1,200 um): 462 on TopMetal1, 130 on Metal4, 61 on Metal5
+and 12 cut markers. Two nets stayed over the antenna ratio. The whole detailed route took 44 minutes.
+
+The final stage (flow/final.tcl, OpenRCX) gave setup -0.72 ns (TNS -1.85 ns) and hold -0.12 ns (TNS -10.78 ns)
+with the flow's own timing, on 8,805,649 um2 of cells and macros.
+
+GDS and views
+-------------
+
+`make gds-top abstract-top` streamed the top with the partition's GDS and the SRAM's (6_final.gds, 114 MB, the
+partition cell placed four times) and wrote the top's LEF and one Liberty view a corner, each in a session of
+its own. The picture xeng_top_routed.png (`make pictures-final`) shows the final database: the corner-turn and
+tracker macros in the west strip, the four partitions, and the Metal5, TopMetal1 and TopMetal2 shapes.
+
+Sign-off
+--------
+
+`signoff run signoff/xeng_top.toml -j 8` ran every group in both modes on the final database and GDS, in 49
+minutes. It ended SIGNOFF FAIL: 20 groups passed, and gatesim, structure, crossings, routing, antenna, drc, lvs,
+slack, clocks, electrical and record failed. Figures of that run:
+
+=====================================  ==========================================================================
+Item                                   Result
+=====================================  ==========================================================================
+setup, func, slow                      -1.326 ns, 4 endpoints: u_input/count[1] to the tracker's B_MEN, through
+                                       an o21ai_1 on 207 fF (2.40 ns) and another on 132 fF (1.64 ns) of wire
+                                       detoured round g_macro[1]; +1.821 ns at typical, +2.781 ns at fast
+hold                                   -0.152 ns fast (99 endpoints), -0.098 ns typical, -0.038 ns slow: the
+                                       sample_data inputs to u_input/port_data
+slew                                   9 pins at slow (worst 3.06 ns against 2.51, the same nets), 1 SRAM pin
+                                       at typical (0.479 ns against 0.476)
+clock-pin slew                         177 ps against 150 at typical on u_spine/hold_returned[3]
+routing, DRC                           351 rule markers and 46 shorts in the router's view; 103 deck markers
+                                       (TM1.b 93, M5.b 5, TM1.a 2, V4.b 2, TV1.b 1), all over g_macro[1]
+LVS                                    6 shorts, same place; opens, ports and devices pass
+antenna                                2 nets, ratio 223.02 and 228.13 against 200
+crossings                              scan chain 3 ends on u_apb.u_acknowledge_sync.stage1
+gatesim                                final netlist, start-up seed 1: assertion hold_bank_free in u_part1 at
+                                       4 us in every test; seeds 2 and 3, all-ones and the synthesized netlist
+                                       pass; equivalence passes
+structure                              APB read bits 31 to 16, write bits 31 to 8 and dump beat bits 111 to 108
+                                       not listed under [[allow]]; now listed, as the interface specifies
+                                       (`signoff run --only structure` then passed)
+power, IR                              256.8 mW (221.8 mW of it the macros, partitions included), 0.20% drop
+                                       (2.41 mV); both pass
+mutants, bench, coverage, equiv        pass
+=====================================  ==========================================================================
+
+Every miss stands in signoff/pending with its figure and cause.
+
+Own checks on the final top
+---------------------------
+
+- `make check-final`: 55 items pass at both levels. Its scan/synchronizers item passed chain 3, which the
+  sign-off crossings check fails: the own check counts only flops that a first stage drives besides its second
+  stage, not a scan_out port. This gap is listed in the README.
+- `make scan-shift-top`: PASS, the top's chains of 927, 926, 925 and 124 flops and the 16 partition chains.
+- `make flat-timing`: FAIL, func/slow setup -0.724 ns (TNS -1.845 ns), hold -0.163 ns at fast (TNS -5.163 ns)
+  and -0.023 ns at slow, in both modes.
+- `make clock-tree`: PASS, clk insertion 3.860 ns (4.5 ns budget), skew 0.723 ns, pclk 0.665 ns; 935 hold
+  buffers at the top, 1.97% of its cell area (0.57% over the chip).
+- `make idle-power`: FAIL, power analysis of the full-load window stopped at the first SAIF net whose flat name
+  holds the hierarchy separator. The synthesized-netlist estimate of 3.1% stands until the reader is fed.

@@ -8,7 +8,7 @@ valid/ready dump port. An APB3 slave on its own clock sets it up. The block has 
 once and placed four times, holds the lanes and the accumulator macros, and `xeng_top` holds input, blanking,
 corner turn, scheduler, spine, dump merge and control. It uses 19 SRAM macros.
 
-![xeng_top after detailed placement](runs/xeng_top_placed.png)
+![xeng_top after detailed routing](runs/xeng_top_routed.png)
 
 The specification is in doc/: the plan (doc/plan.rst), the interface (doc/interface.rst) and the design review
 table (doc/design_review.rst).
@@ -17,10 +17,13 @@ table (doc/design_review.rst).
 
 The partition `xeng_part` is signed off: `signoff run signoff/xeng_part.toml` gives SIGNOFF PASS on its routed,
 extracted and streamed layout (runs/partition_signoff.rst, figures recorded in runs/signoff.csv). The top
-`xeng_top` is not signed off. Its clock tree, floorplan for routing and global route were worked through in this
-pass (runs/top_floorplan_routing.rst). Global routing has no overflow and one setup miss (-0.84 ns on a cloned
-clock gate's enable); the detailed route was stopped unfinished at 146 router markers. GDS and the top's
-sign-off run are the next work. The kit-update ECO is not started.
+`xeng_top` is not signed off. It now goes to GDS, with its views, and `signoff run signoff/xeng_top.toml` has
+been run on it whole (runs/top_route_signoff.rst). Its misses, each with its figure and cause, stand in
+signoff/pending: 665 router markers and the shorts among them, all over one corner-turn macro where nets between
+the pair channel and the gap below the tracker cross it on TopMetal1, and what follows from them (DRC, LVS
+shorts, two antenna nets, setup -1.33 ns and slew on two detoured nets); hold at the sample inputs (-0.15 ns at
+fast); one clock pin's slew; scan chain 3 ending on a synchronizer's first stage; and a gate-level simulation of
+the final netlist that fails with one start-up seed. The kit-update ECO is not started.
 
 RTL freeze: the RTL is frozen at commit `b2b8321`, its last change, which none of the layout runs has called
 into question. From here an RTL change needs a reason from a report, a review or a failing test. The measured
@@ -51,14 +54,20 @@ flow/eco.tcl, commit `a07c56f`) and the top's floorplan of commit `297ba13`.
 | Hold buffers, own script | under 10% of cell area | partition 202, 0.31% | `make clock-tree-part` |
 | Scan shift, own script | every chain shifts | partition 4 chains of 1,002/1,002/1,002/1,000 | `make scan-shift-part` |
 | Four-state reset, own script | no control output unknown after reset | pass: RTL of both levels, partition netlist, top synthesized netlist | `make reset-x` |
-| Idle standard-cell power, own script | at most 15% of full load | 3.1%, on the top's synthesized netlist without its tree or parasitics (estimate) | `make idle-power` |
+| Idle standard-cell power, own script | at most 15% of full load | 3.1%, on the top's synthesized netlist without its tree or parasitics (estimate); on the final netlist the check fails to read its activity (listed miss) | `make idle-power` |
 | Die aspect | 1.6:1 | 4,367.10 x 2,729.44 um, 1.600 | `make check-top` |
 | Partition starting utilization | 52% | 52.2% | `make check-part` |
 | Partition channels | at most 40 um | 39.84 um | `make check-top` |
-| Top clock tree | insertion at most 4.5 ns, SRAM lead 1.0 ns | about 4.0 ns at slow (flow estimate), SRAM lead 1.20 to 1.32 ns | runs/top_floorplan_routing.rst |
-| Top global route | no overflow | 0 overflow, setup -0.84 ns on one clock-gate enable, hold -0.01 ns | runs/top_floorplan_routing.rst |
-| Top detailed route, timing, IR, power, DRC, LVS, flat timing, scan shift | see plan | not finished: 146 router markers when stopped | runs/top_floorplan_routing.rst |
-| Clock-path slew | only where the SDC limits it | does not apply: no SDC sets set_max_transition -clock_path | `make clock-tree-part` |
+| Top clock tree, own script | insertion at most 4.5 ns (5.1 ns with the partition), SRAM lead 1.0 ns | clk 3.860 ns, skew 0.723 ns; pclk 0.665 ns; SRAM lead 1.20 to 1.32 ns (tree stage) | `make clock-tree` |
+| Hold buffers at the top, own script | under 10% of cell area | 935, 1.97%; 0.57% over the chip | `make clock-tree` |
+| Top global route | no overflow | 0 overflow, setup +0.05 ns, hold +0.04 ns | runs/top_route_signoff.rst |
+| Top detailed route | no marker | 665 markers over one corner-turn macro (listed miss) | runs/top_route_signoff.rst |
+| Top sign-off, both modes | SIGNOFF PASS | FAIL: routing, DRC, LVS shorts, antenna, slack, electrical, clocks, crossings, gatesim, structure; misses in signoff/pending | runs/top_route_signoff.rst |
+| Top power and static IR drop, sign-off | IR drop 0.5% of the 2% | 256.8 mW (221.8 mW macros, partitions included), 0.20% (2.41 mV) | runs/top_route_signoff.rst |
+| Top setup / hold, sign-off | at least 0 | -1.326 ns (func, slow, 4 endpoints) / -0.152 ns (fast, 99 endpoints) | runs/top_route_signoff.rst |
+| Flat timing across both levels, own script | no negative slack | func/slow setup -0.724 ns, fast hold -0.163 ns, slow hold -0.023 ns | `make flat-timing` |
+| Scan shift at the top, own script | every chain shifts | 4 top chains of 927/926/925/124 and the 16 partition chains pass | `make scan-shift-top` |
+| Clock-path slew | only where the SDC limits it | does not apply: no SDC sets set_max_transition -clock_path | `make clock-tree-part`, `make clock-tree` |
 
 ## Building and testing
 
@@ -104,12 +113,27 @@ the IHP SG13G2 kit ($PDK_ROOT/ihp-sg13g2). build/ holds every result and is not 
 
 ## Open items
 
-- The top's detailed route (146 markers left in the corner-turn channel and the gap below the tracker), the
-  cloned dump clock gate's -0.84 ns enable path, the top's final stage, GDS and hand-off views, and the sign-off run and own checks on them
-  (flat timing, scan shift, idle power, clock tree and the final floorplan check at the top). `make signoff` has
-  not yet been run whole.
-- The idle-power figure rests on the top's synthesized netlist, with no clock tree, scan or parasitics at the
-  top. It will rise on the final netlist.
+Every sign-off and own-check miss of the top stands in signoff/pending with its figure and cause. Beyond them:
+
+- The crossings over corner-turn macro g_macro[1] need a floorplan or placement change: placement spreads the
+  blanking and input logic over the pair channel and the gap on both sides of that macro. Reserving routing over
+  the macros made global routing overflow at the stack's west edge (runs/top_route_signoff.rst). The setup and
+  slew misses on the detoured nets then need a resizing ECO on a clean route.
+- Hold at the sample inputs needs repair against sign-off's parasitics (a scripted ECO on the routed database, as
+  at the partition).
+- Scan chain 3 must end away from a synchronizer's first stage. The own floorplan check passed that chain
+  (`scan/synchronizers` counts only what a first stage drives besides its second stage, not scan_out ports), so
+  that check has a known gap; the sign-off crossings check found it.
+- The final netlist's gate-level simulation fails with start-up seed 1 (assertion hold_bank_free in a partition's
+  pre-accumulator at 4 us) while the synthesized netlist passes with the same seed and equivalence passes; the
+  cause is not yet found.
+- The structure check flags apb_prdata bits that always read zero and apb_pwdata bits that no register takes,
+  as the interface's APB register section specifies; they are not yet listed under [[allow]].
+- Legalization after the top's tree moves the free registers' root buffer by 1.3 mm (runs/top_route_signoff.rst).
+- `make signoff` has not been run as one command: its parts (views, the partition's sign-off of the last pass,
+  the top's sign-off and the own checks) were run one by one in this pass, on stages that the stamps kept.
+- The idle-power check cannot read the final netlist's activity, so its figure is still the synthesized-netlist
+  estimate.
 - The partition's SRAM clock lead is 1.23 ns at slow between nominal arrivals, and 0.98 ns with the 5% derate on
   both branches; hold at every macro input is met in every mode and corner.
 - The kit's extra DRC rules are left out at both levels, as at a release of a block over 10,000 cells.

@@ -129,7 +129,10 @@ power, IR                              256.8 mW (221.8 mW of it the macros, part
 mutants, bench, coverage, equiv        pass
 =====================================  ==========================================================================
 
-Every miss stands in signoff/pending with its figure and cause.
+Every miss stands in signoff/pending with its figure and cause. With that list and the [[allow]] entries in
+place, a second whole run, `signoff run signoff/xeng_top.toml -j 8 --record`, ended SIGNOFF OPEN: 21 groups
+passed and gatesim, crossings, routing, antenna, drc, lvs, slack, clocks and electrical are open, every failed
+item on the pending list. Its figures are in runs/signoff.csv.
 
 Own checks on the final top
 ---------------------------

@@ -18,7 +18,7 @@ table (doc/design_review.rst).
 The partition `xeng_part` is signed off: `signoff run signoff/xeng_part.toml` gives SIGNOFF PASS on its routed,
 extracted and streamed layout (runs/partition_signoff.rst, figures recorded in runs/signoff.csv). The top
 `xeng_top` is not signed off. It now goes to GDS, with its views, and `signoff run signoff/xeng_top.toml` has
-been run on it whole (runs/top_route_signoff.rst). Its misses, each with its figure and cause, stand in
+been run on it whole (runs/top_route_signoff.rst); with its misses listed it ends SIGNOFF OPEN. Its misses, each with its figure and cause, stand in
 signoff/pending: 665 router markers and the shorts among them, all over one corner-turn macro where nets between
 the pair channel and the gap below the tracker cross it on TopMetal1, and what follows from them (DRC, LVS
 shorts, two antenna nets, setup -1.33 ns and slew on two detoured nets); hold at the sample inputs (-0.15 ns at
@@ -62,7 +62,7 @@ flow/eco.tcl, commit `a07c56f`) and the top's floorplan of commit `297ba13`.
 | Hold buffers at the top, own script | under 10% of cell area | 935, 1.97%; 0.57% over the chip | `make clock-tree` |
 | Top global route | no overflow | 0 overflow, setup +0.05 ns, hold +0.04 ns | runs/top_route_signoff.rst |
 | Top detailed route | no marker | 665 markers over one corner-turn macro (listed miss) | runs/top_route_signoff.rst |
-| Top sign-off, both modes | SIGNOFF PASS | FAIL: routing, DRC, LVS shorts, antenna, slack, electrical, clocks, crossings, gatesim, structure; misses in signoff/pending | runs/top_route_signoff.rst |
+| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF OPEN: 21 groups pass; gatesim, crossings, routing, antenna, DRC, LVS shorts, slack, clocks and electrical open, every miss in signoff/pending | runs/top_route_signoff.rst |
 | Top power and static IR drop, sign-off | IR drop 0.5% of the 2% | 256.8 mW (221.8 mW macros, partitions included), 0.20% (2.41 mV) | runs/top_route_signoff.rst |
 | Top setup / hold, sign-off | at least 0 | -1.326 ns (func, slow, 4 endpoints) / -0.152 ns (fast, 99 endpoints) | runs/top_route_signoff.rst |
 | Flat timing across both levels, own script | no negative slack | func/slow setup -0.724 ns, fast hold -0.163 ns, slow hold -0.023 ns | `make flat-timing` |
@@ -127,8 +127,6 @@ Every sign-off and own-check miss of the top stands in signoff/pending with its 
 - The final netlist's gate-level simulation fails with start-up seed 1 (assertion hold_bank_free in a partition's
   pre-accumulator at 4 us) while the synthesized netlist passes with the same seed and equivalence passes; the
   cause is not yet found.
-- The structure check flags apb_prdata bits that always read zero and apb_pwdata bits that no register takes,
-  as the interface's APB register section specifies; they are not yet listed under [[allow]].
 - Legalization after the top's tree moves the free registers' root buffer by 1.3 mm (runs/top_route_signoff.rst).
 - `make signoff` has not been run as one command: its parts (views, the partition's sign-off of the last pass,
   the top's sign-off and the own checks) were run one by one in this pass, on stages that the stamps kept.

@@ -92,7 +92,8 @@ GDS and views
 
 `make gds-top abstract-top` streamed the top with the partition's GDS and the SRAM's (6_final.gds, 114 MB, the
 partition cell placed four times) and wrote the top's LEF and one Liberty view a corner, each in a session of
-its own. The picture xeng_top_routed.png (`make pictures-final`) shows the final database: the corner-turn and
+its own; `make views` then wrote both levels' hand-off views to build/views/ (GDS, LEF, Liberty at slow, typical
+and fast, netlist, SPEF, and the resolved SDC of each mode). The picture xeng_top_routed.png (`make pictures-final`) shows the final database: the corner-turn and
 tracker macros in the west strip, the four partitions, and the Metal5, TopMetal1 and TopMetal2 shapes.
 
 Sign-off

@@ -279,7 +279,7 @@ pictures: $(PART_DPL) $(TOP_DPL)
 	$(call picture,xeng_part,$(PART_PICTURE_LEFS),900,3_2_detail_place,placed)
 	$(call picture,xeng_top,$(TOP_PICTURE_LEFS),700,3_2_detail_place,placed)
 
-pictures-final: $(PART_FINAL) $(TOP_FINAL)
+pictures-final: $(TOP_FINAL)
 	$(call picture,xeng_top,$(TOP_PICTURE_LEFS),700,6_final,routed)
 
 # HAND-OFF VIEWS

@@ -74,7 +74,7 @@ none (Metal4 blocked only)               0
 The cause is the floorplan: placement spreads the blanking and input logic over the pair channel and the gap on
 both sides of one macro. The route therefore goes on without the reserve. Its markers fell as 8,818, 1,535,
 1,176, 432, 382, 378, 359, 340, 323 and 316 over the first ten iterations, the later ones taking 7 to 8 minutes
-each, so the route now ends after 8 iterations and what the router leaves is judged by the sign-off decks.
+each, so the route now ends with iteration 8 (-droute_end_iter 8, nine iterations from 0) and what the router leaves is judged by the sign-off decks.
 
 Detailed route and final stage
 ------------------------------

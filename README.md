@@ -17,13 +17,14 @@ table (doc/design_review.rst).
 
 The partition `xeng_part` is signed off: `signoff run signoff/xeng_part.toml` gives SIGNOFF PASS on its routed,
 extracted and streamed layout (runs/partition_signoff.rst, figures recorded in runs/signoff.csv). The top
-`xeng_top` is not signed off. It now goes to GDS, with its views, and `signoff run signoff/xeng_top.toml` has
-been run on it whole (runs/top_route_signoff.rst); with its misses listed it ends SIGNOFF OPEN. Its misses, each with its figure and cause, stand in
-signoff/pending: 665 router markers and the shorts among them, all over one corner-turn macro where nets between
-the pair channel and the gap below the tracker cross it on TopMetal1, and what follows from them (DRC, LVS
-shorts, two antenna nets, setup -1.33 ns and slew on two detoured nets); hold at the sample inputs (-0.15 ns at
-fast); one clock pin's slew; scan chain 3 ending on a synchronizer's first stage; and a gate-level simulation of
-the final netlist that fails with one start-up seed. The kit-update ECO is not started.
+`xeng_top` is not signed off. It now goes to GDS, with its views, and `signoff run signoff/xeng_top.toml` has been
+run on it whole (runs/top_route_signoff.rst); with its misses listed it ends SIGNOFF OPEN. Its misses, each with
+its figure and cause, stand in signoff/pending: 665 router markers and the shorts among them, all over one
+corner-turn macro where nets between the pair channel and the gap below the tracker cross it on TopMetal1, and
+what follows from them (DRC, LVS shorts, two antenna nets, setup -1.33 ns and slew on two detoured nets); hold at
+the sample inputs (-0.15 ns at fast); one clock pin's slew; scan chain 3 ending on a synchronizer's first stage;
+and a gate-level simulation of the final netlist that fails with one start-up seed. The kit-update ECO is not
+started.
 
 RTL freeze: the RTL is frozen at commit `b2b8321`, its last change, which none of the layout runs has called
 into question. From here an RTL change needs a reason from a report, a review or a failing test. The measured
@@ -35,7 +36,8 @@ outlines, for the limits:
 | xeng_top (die) | 4,367.10 x 2,729.44 (1.60:1) | 11,919,737.42 |
 
 Figures come from the runs named in the table, on the partition's database after its ECO (flow through
-flow/eco.tcl, commit `a07c56f`) and the top's floorplan of commit `297ba13`.
+flow/eco.tcl, commit `a07c56f`), the top's floorplan of commit `297ba13`, and the top's tree and routing
+scripts of commit `559fafa` (runs/top_route_signoff.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|

@@ -308,21 +308,29 @@ for {set chain 0} {$chain < [llength $chain_clock_target]} {incr chain} {
   set tail [expr {$last eq "" ? "" : [$last getName]}]
   verdict [expr {$end eq "scan_out\[$chain\]" && $length > 0}] scan/chain$chain/ends "$length flops from scan_in\[$chain\] to $end"
   verdict [expr {$clocks eq $clock_name}] scan/chain$chain/clock "flops on [join $clocks {, }]"
-  verdict [expr {![string match {*u_sync*stage1*} $tail]}] scan/chain$chain/tail "last flop $tail"
+  verdict [expr {![string match {*sync*stage1*} $tail]}] scan/chain$chain/tail "last flop $tail"
 }
 verdict [expr {$chained == $scan_flops}] scan/coverage "$chained of $scan_flops scan flops on the chains"
 
-# A synchronizer's first stage feeds its second stage alone, on both the data and the scan input.
+# A synchronizer's first stage feeds its second stage alone, on both the data and the scan input, and no scan
+# output, directly or through buffers. First stages are found by name: every synchronizer instance's name holds
+# "sync".
 set stray {}
 set first_stages 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} continue
-  if {![string match {*u_sync*stage1*} [$inst getName]]} continue
+  if {![string match {*sync*stage1*} [$inst getName]]} continue
   incr first_stages
+  set net [[$inst findITerm Q] getNet]
   set loads {}
-  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+  foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lappend loads [[$iterm getInst] getName]
+    }
+  }
+  foreach load [scan_loads $net] {
+    if {[string match *BTerm* $load]} {
+      lappend loads "port [$load getName]"
     }
   }
   if {[llength [lsort -unique $loads]] != 1} {

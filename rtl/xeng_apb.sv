@@ -33,19 +33,21 @@ module xeng_apb #(
   localparam logic [2:0] INTEGRATION = 3'd7;
 
   // CROSSINGS FROM CLK
+  // Synchronizer instances are named u_sync*: the scan stitching finds each first stage by that name and keeps
+  // it ahead of its second stage on a chain, never at a chain's end.
 
   logic        acknowledge_seen;
   logic        loaded_seen;
   logic [15:0] gray_seen;
 
-  xeng_sync u_acknowledge_sync (
+  xeng_sync u_sync_acknowledge (
     .clk   (pclk),
     .rst_n (rst_n),
     .d     (acknowledge),
     .q     (acknowledge_seen)
   );
 
-  xeng_sync u_loaded_sync (
+  xeng_sync u_sync_loaded (
     .clk   (pclk),
     .rst_n (rst_n),
     .d     (loaded),

@@ -19,18 +19,19 @@ module xeng_config (
 );
 
   // CROSSINGS FROM PCLK
+  // Synchronizer instances are named u_sync*, which the scan stitching reads (see the APB block).
 
   logic request_seen;
   logic apb_released;
 
-  xeng_sync u_request_sync (
+  xeng_sync u_sync_request (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (request),
     .q     (request_seen)
   );
 
-  xeng_sync u_presetn_sync (
+  xeng_sync u_sync_presetn (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (presetn),

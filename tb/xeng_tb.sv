@@ -1442,6 +1442,7 @@ module xeng_tb;
     on_core_assert();
     on_apb_assert();
     #(200ns);
+    $asserton(0, dut);
     release_at(now_ns(), 1'b1, 1'b1);
     checking = 1'b1;
 
@@ -2134,6 +2135,10 @@ module xeng_tb;
 
   initial begin
     real watchdog_ns;
+    // The design's own assertions wait for the start-up reset (see start_up): registers start from random
+    // values, and a reset synchronizer whose output starts low sees no falling edge, so its partition's
+    // registers reset only at the first clock edge, where an assertion would judge their random values.
+    $assertoff(0, dut);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("kind=%s", reset_kind));

@@ -37,7 +37,7 @@ check = cd $(XENG_ROOT) && $(call stage_env,$(1)) FLOW_CHECK_STAGE=$(CHECK_STAGE
 
 .PHONY: synth-part floorplan-part gpl-part place-part cts-part grt-part route-part final-part gds-part abstract-part check-part
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-.PHONY: synth-top floorplan-top gpl-top place-top cts-top grt-top route-top final-top gds-top abstract-top check-top
+.PHONY: synth-top floorplan-top gpl-top place-top cts-top grt-top route-top eco-top final-top gds-top abstract-top check-top
 
 # PARTITION
 PART_DIR := $(FLOW_BUILD)/xeng_part/$(FLOW_VARIANT)
@@ -161,7 +161,8 @@ TOP_DPL := $(TOP_DIR)/dpl.$(call stage_hash,$(TOP_GPL),$(XENG_ROOT)/flow/detail_
 TOP_CTS := $(TOP_DIR)/cts.$(call stage_hash,$(TOP_DPL),$(XENG_ROOT)/flow/xeng_top/cts.tcl $(XENG_ROOT)/flow/xeng_part/cts_repair.tcl)
 TOP_GRT := $(TOP_DIR)/grt.$(call stage_hash,$(TOP_CTS),$(XENG_ROOT)/flow/xeng_top/route.tcl)
 TOP_ROUTE := $(TOP_DIR)/route.$(call stage_hash,$(TOP_GRT),$(XENG_ROOT)/flow/xeng_top/route.tcl)
-TOP_FINAL := $(TOP_DIR)/final.$(call stage_hash,$(TOP_ROUTE),$(XENG_ROOT)/flow/final.tcl)
+TOP_ECO := $(TOP_DIR)/eco.$(call stage_hash,$(TOP_ROUTE),$(XENG_ROOT)/flow/xeng_top/eco.tcl)
+TOP_FINAL := $(TOP_DIR)/final.$(call stage_hash,$(TOP_ECO),$(XENG_ROOT)/flow/final.tcl)
 TOP_ABSTRACT := $(TOP_DIR)/abstract.$(call stage_hash,$(TOP_FINAL),$(XENG_ROOT)/flow/abstract.tcl)
 TOP_GDS := $(TOP_DIR)/gds.$(call stage_hash,$(TOP_FINAL) $(PART_GDS),$(XENG_ROOT)/flow/stream.sh)
 
@@ -172,6 +173,7 @@ place-top: $(TOP_DPL)
 cts-top: $(TOP_CTS)
 grt-top: $(TOP_GRT)
 route-top: $(TOP_ROUTE)
+eco-top: $(TOP_ECO)
 final-top: $(TOP_FINAL)
 gds-top: $(TOP_GDS)
 abstract-top: $(TOP_ABSTRACT)
@@ -226,9 +228,15 @@ $(TOP_ROUTE): $(TOP_GRT)
 	$(call stage,xeng_top,flow/xeng_top/route.tcl,5_2_route,FLOW_ROUTE=detail)
 	touch $@
 
-$(TOP_FINAL): $(TOP_ROUTE)
+# The last timing and slew misses are repaired on the routed database.
+$(TOP_ECO): $(TOP_ROUTE)
+	rm -f $(TOP_DIR)/eco.*
+	$(call stage,xeng_top,flow/xeng_top/eco.tcl,5_3_eco)
+	touch $@
+
+$(TOP_FINAL): $(TOP_ECO)
 	rm -f $(TOP_DIR)/final.*
-	$(call stage,xeng_top,flow/final.tcl,6_final,FLOW_FINAL_FROM=5_2_route)
+	$(call stage,xeng_top,flow/final.tcl,6_final,FLOW_FINAL_FROM=5_3_eco)
 	touch $@
 
 $(TOP_ABSTRACT): $(TOP_FINAL)
@@ -257,6 +265,8 @@ check-final: $(PART_FINAL) $(TOP_FINAL)
 check-floorplan-selftest: $(PART_GPL) $(TOP_DPL)
 	! $(MAKE) check-part FLOW_CHECK_CASE=tests/cases/check_floorplan/rotated_macro.tcl
 	! $(MAKE) check-top CHECK_STAGE=3_2_detail_place FLOW_CHECK_CASE=tests/cases/check_floorplan/stretched_die.tcl
+	{ $(MAKE) check-top CHECK_STAGE=3_2_detail_place FLOW_CHECK_CASE=tests/cases/check_floorplan/synchronizer_tail.tcl || true; } \
+	  | grep '^FAIL scan/synchronizers'
 
 # LAYOUT PICTURES
 # Small PNGs of the levels for runs/, drawn by KLayout from a DEF of the detailed placement (pictures) or of the

@@ -412,13 +412,13 @@ foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
   set net [$iterm getNet]
   set best $net
   set best_distance Inf
-  while {[$net getFirstOutput] ne "NULL"} {
-    set d [distance $iterm [$net getFirstOutput]]
+  while {[set output [$net getFirstOutput]] ne "NULL"} {
+    set d [distance $iterm $output]
     if {$d < $best_distance} {
       set best $net
       set best_distance $d
     }
-    set driver [[$net getFirstOutput] getInst]
+    set driver [$output getInst]
     if {[[$driver getMaster] getName] ni $buffer_masters} {
       break
     }

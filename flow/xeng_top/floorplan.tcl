@@ -35,11 +35,13 @@ initialize_floorplan -site CoreSite \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 
 # TRACKS
-# The kit's cells sit on a 0.48 um by 0.42 um grid, which the platform's own tracks miss.
+# The kit's cells sit on a 0.48 um by 0.42 um grid, which the platform's own tracks miss. TopMetal1 takes the
+# technology LEF's pitch of 3.28 um (1.64 um width and spacing): on the platform's 2.28 um tracks, wires on
+# neighbouring tracks broke TM1.b, and the global router counted 44% more TopMetal1 than the layer holds.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # PARTITIONS
@@ -77,8 +79,9 @@ set tracker_bottom [expr {$die_height / 2 - $sram_height / 2}]
 place_macro -macro_name [[lindex $trackers 0] getName] -location [list $tracker_x $tracker_bottom] -orientation R0
 
 # One pair sits under the tracker and two over it, with a gap between stack members for the scheduler's muxes.
+# The gap under the tracker, which its pins and the sample pins face, holds the input and blanking logic.
 set pair_height [expr {2 * $sram_height + $pair_channel}]
-set pair_bottoms [list [expr {$tracker_bottom - $stack_gap - $pair_height}]]
+set pair_bottoms [list [expr {$tracker_bottom - $tracker_gap - $pair_height}]]
 lappend pair_bottoms [expr {$tracker_bottom + $sram_height + $stack_gap}]
 lappend pair_bottoms [expr {[lindex $pair_bottoms 1] + $pair_height + $stack_gap}]
 set index 0
@@ -91,8 +94,10 @@ foreach bottom $pair_bottoms {
 
 # KEEP-OUTS
 # Rows under every macro and its keep-out are cut. The 20 um above and below also clears the partition
-# channels, which stay free of cells.
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo_pin_edge
+# channels, which stay free of cells. The row pieces of 10 um between the core's west edge and each macro's
+# keep-out go too: only the VDD strap crosses them on TopMetal1, and the power grid found their VSS rails
+# unconnected (PDN-0179) once TopMetal1 had its true pitch.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo_pin_edge -row_min_width 20
 
 # PINS
 # Clocks, resets, APB and scan enter on the south edge within the west strip, the samples on the west edge
@@ -115,7 +120,7 @@ set middle [expr {$die_height / 2}]
 set_io_pin_constraint -region bottom:[expr {2 * $die_edge}]-[expr {$west_strip_width - 2 * $die_edge}] -pin_names $south_pins
 # The sample pins face the gap below the tracker. In front of the macro they left their wires 20 um to climb
 # around it, and global routing overflowed there.
-set_io_pin_constraint -region left:[expr {$tracker_bottom - $stack_gap + $macro_halo}]-[expr {$tracker_bottom - $macro_halo_pin_edge}] \
+set_io_pin_constraint -region left:[expr {$tracker_bottom - $tracker_gap + $macro_halo}]-[expr {$tracker_bottom - $macro_halo_pin_edge}] \
   -pin_names $west_pins -group -order
 set_io_pin_constraint -region right:[expr {$middle - 300}]-[expr {$middle + 300}] -pin_names $east_pins -group -order
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -corner_avoidance 20

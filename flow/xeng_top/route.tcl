@@ -149,11 +149,12 @@ if {$step eq "global"} {
   global_connect
 
   # DETAILED ROUTE
-  # The router's markers over the corner-turn macro below the tracker fall slowly after the first few
-  # iterations (340 at the 8th, 316 at the 10th, 146 at the 22nd), while each iteration there takes 7 to 10
-  # minutes. The route ends after 8 iterations and leaves what is left to the sign-off decks; the crossings'
-  # cause is in runs/top_route_signoff.rst. A route after antenna repair gets 3 iterations.
-  detailed_route -output_drc $run_dir/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 8
+  # With the blanking and input logic in one gap below the tracker and TopMetal1 on its true pitch, few nets
+  # cross a macro. The route is held to 20 iterations (0 to 19), so that a route that does not converge ends
+  # and its markers reach the sign-off decks; an earlier floorplan, whose crossings over one corner-turn macro
+  # left 316 markers after 10 iterations of 7 to 8 minutes each, is described in runs/top_route_signoff.rst.
+  # A route after antenna repair gets 3 iterations.
+  detailed_route -output_drc $run_dir/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 19
 
   # ANTENNAS
   # Routed wires run longer than their guides, and left two nets just over the ratio of 200 after the repair at

@@ -16,9 +16,13 @@ set sram_x 30.0
 # mid-height to 127 um, and global routing overflowed there on Metal4 and TopMetal1.
 set tracker_x 30.0
 set pair_channel 100.0
-# The tracker's 150 signal pins face the gap below it. With 60 um, less the keep-outs, their wires overflowed
-# global routing at the gap's mouths after the clock tree went in.
 set stack_gap 160.0
+# The tracker's 150 signal pins and the sample pins face the gap below it, which holds the input and blanking
+# logic (about 115,000 um2 of cells). With 60 um, less the keep-outs, the tracker's wires overflowed global
+# routing at the gap's mouths. With 160 um the logic filled the gap and spread into the pair channel below the
+# next macro, and some 120 nets crossed that macro on TopMetal1, where detailed routing left 665 markers. With
+# 360 um the gap holds about 225,000 um2 of rows, and the south band still holds the configuration logic.
+set tracker_gap 360.0
 
 # ROUTING
 set signal_layers Metal2-TopMetal1

@@ -2,7 +2,7 @@
 # Usage: idle_power.sh WORK_DIR [LOAD_SAIF IDLE_SAIF]
 # With two activity files only the power analysis and the verdict run, on those files. Inputs come from the
 # environment: IDLE_POWER_TOP_NETLIST, IDLE_POWER_PART_NETLIST, IDLE_POWER_TOP_SPEF, IDLE_POWER_PART_SPEF
-# (either may be empty) and IDLE_POWER_LIMIT (a fraction).
+# (either may be empty), IDLE_POWER_LIMIT and IDLE_POWER_LEAST_ANNOTATED (fractions).
 set -u
 
 work=$1
@@ -11,6 +11,7 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cell_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 scope=idle_power_tb/bench/dut
 limit=${IDLE_POWER_LIMIT:-0.15}
+least_annotated=${IDLE_POWER_LEAST_ANNOTATED:-0.99}
 top_netlist=${IDLE_POWER_TOP_NETLIST:-}
 part_netlist=${IDLE_POWER_PART_NETLIST:-}
 mkdir -p "$work"
@@ -96,10 +97,10 @@ fi
 # WINDOWS
 # The idle window must hold no transfer at either port and the full-load window must hold both.
 nets="sample_valid dump_valid"
-python3 "$here/saif_window.py" "$load_saif" "$work/load.saif" "$load_start" $scope $nets > "$work/load.window" \
-  || fail "cannot read $load_saif"
-python3 "$here/saif_window.py" "$idle_saif" "$work/idle.saif" "$idle_start" $scope $nets > "$work/idle.window" \
-  || fail "cannot read $idle_saif"
+python3 "$here/saif_window.py" "$load_saif" "$work/load.saif" "$work/load.pins" "$load_start" $scope $nets \
+  > "$work/load.window" || fail "cannot read $load_saif"
+python3 "$here/saif_window.py" "$idle_saif" "$work/idle.saif" "$work/idle.pins" "$idle_start" $scope $nets \
+  > "$work/idle.window" || fail "cannot read $idle_saif"
 load_window=$(sed -n 's/^WINDOW \([0-9.]*\) ns/\1/p' "$work/load.window")
 idle_window=$(sed -n 's/^WINDOW \([0-9.]*\) ns/\1/p' "$work/idle.window")
 idle_traffic=$(awk '$1 == "NET" && ($3 > 0 || $4 > 1) {print $2}' "$work/idle.window" | xargs)
@@ -114,24 +115,36 @@ start=$SECONDS
 for window in load idle; do
   IDLE_POWER_PART_NETLIST=$part_netlist IDLE_POWER_TOP_NETLIST=$top_netlist \
     IDLE_POWER_TOP_SPEF=${IDLE_POWER_TOP_SPEF:-} IDLE_POWER_PART_SPEF=${IDLE_POWER_PART_SPEF:-} \
-    IDLE_POWER_SCOPE=$scope IDLE_POWER_ACTIVITY=$work/$window.saif IDLE_POWER_REPORTS=$work/$window \
+    IDLE_POWER_SCOPE=$scope IDLE_POWER_ACTIVITY=$work/$window.saif IDLE_POWER_PIN_ACTIVITY=$work/$window.pins \
+    IDLE_POWER_REPORTS=$work/$window \
     timeout 900 sta -no_splash -exit "$here/idle_power.tcl" > "$work/$window.log" 2>&1 &
 done
 wait
 for window in load idle; do
   grep -q '^STANDARD_CELL_UW' "$work/$window.log" || { grep -m 3 -E '^Error|ERROR' "$work/$window.log"; fail "power analysis of the $window window failed, see $work/$window.log"; }
-  # Every standard cell has an output, so fewer annotated pins than cells means that activity was lost.
-  read -r annotated cells < <(sed -n 's/^ANNOTATED //p' "$work/$window.log")
-  [ -n "$annotated" ] && [ "$annotated" -ge "$cells" ] \
-    || fail "only ${annotated:-no} pins of $window activity annotated for ${cells:-?} standard cells"
 done
+
+# ANNOTATION
+for window in load idle; do
+  grep -q '^COVERAGE top ' "$work/$window.log" || fail "no annotation count for the $window window"
+  short=$(awk -v least="$least_annotated" '$1 == "COVERAGE" && $3 < least * $4 {
+    printf "%s%s %d of %d", separator, $2, $3, $4; separator = ", "}' "$work/$window.log")
+  [ -z "$short" ] || problems+="; $window activity reaches too few cell outputs ($short, at least $(awk -v least="$least_annotated" 'BEGIN {printf "%g%%", 100 * least}') needed, see $work/$window.unannotated.rpt)"
+done
+annotated=$(awk '$1 == "COVERAGE" {covered += $3; outputs += $4}
+  END {if (outputs > 0) printf "%.2f%% of %d cell outputs annotated", 100 * covered / outputs, outputs}' "$work/idle.log")
+top_annotated=$(awk '$1 == "COVERAGE" && $2 == "top" {if ($4 > 0) printf "top %.2f%%", 100 * $3 / $4}' "$work/idle.log")
 echo "idle_power: power of both windows in $((SECONDS - start)) s"
 
 load_uw=$(sed -n 's/^STANDARD_CELL_UW //p' "$work/load.log")
 idle_uw=$(sed -n 's/^STANDARD_CELL_UW //p' "$work/idle.log")
 for window in load idle; do
   echo "$window: $(awk '/^(LEVEL|GROUP)/ {printf "%s%s %.0f uW", separator, $2, $3; separator = ", "}' "$work/$window.log")"
-  grep -m 1 '^Annotated' "$work/$window.log" | sed "s/^/$window: /"
+  read -r pins_set pins_missing < <(sed -n 's/^PIN_ACTIVITY //p' "$work/$window.log")
+  echo "$window: SAIF names with the divider $(sed -n 's/^DIVERTED //p' "$work/$window.window"), $pins_set pins" \
+    "set one by one, $pins_missing not in the netlist"
+  echo "$window: annotated cell outputs $(awk '$1 == "COVERAGE" {printf "%s%s %d of %d", separator, $2, $3, $4
+    separator = ", "}' "$work/$window.log")"
 done
 echo "idle: largest instances (see $work/idle.instances.rpt)"
 head -n 8 "$work/idle.instances.rpt"
@@ -147,7 +160,8 @@ idle_clock=$(sed -n 's/^GROUP Clock //p' "$work/idle.log")
 idle_sequential=$(sed -n 's/^GROUP Sequential //p' "$work/idle.log")
 awk -v idle="$idle_uw" -v load="$load_uw" -v limit="$limit" -v clock="$idle_clock" -v seq="$idle_sequential" \
     -v inputs="typical corner, $(basename "$top_netlist") with $(basename "$part_netlist"), $parasitics" \
-    -v windows="idle ${idle_window} ns, full load ${load_window} ns" -v problems="$problems" 'BEGIN {
+    -v windows="idle ${idle_window} ns, full load ${load_window} ns, $annotated, $top_annotated" \
+    -v problems="$problems" 'BEGIN {
   if (load <= 0) { print "FAIL idle_power: no full-load power" problems; exit 1 }
   ratio = idle / load
   figures = sprintf("idle %.0f uW, full load %.0f uW, ratio %.1f%% against %.0f%% (%s; %s)",

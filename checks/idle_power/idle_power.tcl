@@ -39,10 +39,37 @@ if {$part_spef ne ""} {
 
 # ACTIVITY
 read_saif -scope $::env(IDLE_POWER_SCOPE) $::env(IDLE_POWER_ACTIVITY)
+
+# Cells whose flat names hold the divider are kept out of the SAIF, so their pins are set one by one.
+set pin_file [open $::env(IDLE_POWER_PIN_ACTIVITY)]
+set pins_set 0
+set pins_missing 0
+while {[gets $pin_file line] >= 0} {
+  lassign [split $line "\t"] instance port duty density
+  set pin [sta::find_pin $instance/$port]
+  if {$pin eq "NULL" || $pin eq ""} {
+    incr pins_missing
+    continue
+  }
+  if {[get_property $pin direction] eq "internal"} {
+    continue
+  }
+  sta::set_power_pin_activity $pin $density $duty
+  incr pins_set
+}
+close $pin_file
+puts "PIN_ACTIVITY $pins_set $pins_missing"
+
 set reports $::env(IDLE_POWER_REPORTS)
-report_activity_annotation > $reports.annotation.rpt
-set annotated 0
-regexp -line {^saif\s+(\d+)} [read [open $reports.annotation.rpt]] -> annotated
+report_activity_annotation -report_annotated > $reports.annotation.rpt
+array set annotated {}
+set annotation [open $reports.annotation.rpt]
+while {[gets $annotation line] >= 0} {
+  if {[regexp {^\s*(saif|vcd|user|input)\s+(\S+)$} $line -> origin pin_name]} {
+    set annotated($pin_name) 1
+  }
+}
+close $annotation
 
 # POWER
 report_power -digits 4 > $reports.power.rpt
@@ -50,23 +77,42 @@ report_power -digits 4 > $reports.power.rpt
 # Standard cells are every leaf instance but the SRAM macros, summed by level of the hierarchy.
 set scene [sta::cmd_scene]
 set total 0.0
-set cells 0
 set ranked {}
 array set by_level {}
+array set outputs {}
+array set covered {}
+set uncovered_count 0
+set uncovered {}
 foreach instance [sta::network_leaf_instances] {
   set master [get_property $instance ref_name]
   if {[string match RM_IHPSG13_* $master]} {
     continue
   }
-  if {![regexp {^sg13g2_(fill|decap)_|^sg13g2_antennanp} $master]} {
-    incr cells
-  }
-  set power [lindex [sta::instance_power $instance $scene] 3]
   set path [get_full_name $instance]
   set level top
   if {[regexp {^(u_part[0-3])/} $path -> partition]} {
     set level $partition
   }
+
+  # Coverage counts the outputs of every functional cell, since the cell models trace their outputs only.
+  if {![regexp {^sg13g2_(fill|decap)_|^sg13g2_antennanp} $master]} {
+    set pin_iterator [$instance pin_iterator]
+    while {[$pin_iterator has_next]} {
+      set pin [$pin_iterator next]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      incr outputs($level)
+      if {[info exists annotated([get_full_name $pin])]} {
+        incr covered($level)
+      } elseif {[incr uncovered_count] <= 200} {
+        lappend uncovered "$master [get_full_name $pin]"
+      }
+    }
+    $pin_iterator finish
+  }
+
+  set power [lindex [sta::instance_power $instance $scene] 3]
   if {![info exists by_level($level)]} {
     set by_level($level) 0.0
   }
@@ -88,5 +134,14 @@ foreach line [split [read [open $reports.power.rpt]] "\n"] {
     puts [format "GROUP %s %.1f" $group [expr {$power * 1e6}]]
   }
 }
-puts "ANNOTATED $annotated $cells"
+set report [open $reports.unannotated.rpt w]
+puts $report [join $uncovered "\n"]
+close $report
+foreach level [lsort [array names outputs]] {
+  set count 0
+  if {[info exists covered($level)]} {
+    set count $covered($level)
+  }
+  puts "COVERAGE $level $count $outputs($level)"
+}
 puts [format "STANDARD_CELL_UW %.1f" [expr {$total * 1e6}]]

@@ -228,10 +228,12 @@ $(TOP_ROUTE): $(TOP_GRT)
 	$(call stage,xeng_top,flow/xeng_top/route.tcl,5_2_route,FLOW_ROUTE=detail)
 	touch $@
 
-# The last timing and slew misses are repaired on the routed database.
+# The last hold and slew misses are repaired on the routed database, from parasitics extracted in a session
+# of their own.
 $(TOP_ECO): $(TOP_ROUTE)
 	rm -f $(TOP_DIR)/eco.*
-	$(call stage,xeng_top,flow/xeng_top/eco.tcl,5_3_eco)
+	$(call stage,xeng_top,flow/xeng_top/eco.tcl,5_3_eco_extract,FLOW_ECO=extract)
+	$(call stage,xeng_top,flow/xeng_top/eco.tcl,5_3_eco,FLOW_ECO=repair)
 	touch $@
 
 $(TOP_FINAL): $(TOP_ECO)

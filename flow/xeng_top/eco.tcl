@@ -1,18 +1,23 @@
 source flow/load.tcl
 
 # ECO ON THE ROUTED DATABASE
-# The last setup, hold and slew misses are repaired on OpenRCX parasitics of the routed top. Cells already in
-# place stay locked, so only new and resized cells are legalized, and only their nets are routed again.
+# The last hold and slew misses are repaired on OpenRCX parasitics of the routed top. Cells already in place
+# stay locked, so only new and resized cells are legalized, and only their nets are routed again. Extraction
+# takes a session of its own (FLOW_ECO=extract): it reorders the stored wires, which the router then reads as
+# non-orthogonal (DRT-1010) and as thousands of shorts.
 set ::clock_tree_built 1
 open_stage 5_2_route
+set block [ord::get_db_block]
+if {$::env(FLOW_ECO) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $run_dir/5_3_eco_routed.spef
+  exit
+}
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
 set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1 sg13g2_inv_1}
-set block [ord::get_db_block]
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $run_dir/5_3_eco_routed.spef
 foreach corner $corners {
   read_spef -corner $corner $run_dir/5_3_eco_routed.spef
 }
@@ -23,17 +28,18 @@ report_tns -min
 report_check_types -max_slew -max_capacitance -violators
 
 # REPAIR
-# Sign-off reads the slow corner with more capacitance than the extraction rules' nominal, so hold is repaired
-# with 20 ps to spare and slew with the margins of the earlier stages.
+# Sign-off's extraction gives more capacitance at the slow corner than OpenRCX's nominal: it read SRAM inputs
+# 10% over their slew limit where this session read them just within it. Slew is repaired with a 20% margin and
+# hold with 50 ps to spare.
 set placed [dict create]
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.02
+repair_timing -hold -hold_margin 0.05
 
 # LEGALIZATION
 set locked {}
@@ -53,18 +59,21 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-set rerouted 0
+set rerouted {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
     }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted [$net getName]
   }
 }
 global_route -end_incremental
-puts "eco: [llength $changed] cells new or resized, $rerouted nets to route again"
+puts "eco: [llength $changed] cells new or resized, [llength [lsort -unique $rerouted]] nets to route again"
 
 # ROUTING
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}

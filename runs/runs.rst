@@ -32,6 +32,15 @@ top global route, Metal4   xeng_top, base      global route    +0.05     0.00   
 top detailed route, 8 it.  xeng_top, base      detailed route  n/a       n/a      n/a     0         665    n/a
 top extracted              xeng_top, base      final           -0.72     -1.85    -0.12   0         665    8,805,649
 top sign-off 1             xeng_top, base      sign-off        -1.326    n/a      -0.152  0         103    n/a
+partition sign-off 3       xeng_part, base     sign-off        +0.152    0.00     +0.019  0         0      n/a
+top placement, 360 um gap  xeng_top, base      detailed place  -0.36     -4.49    n/a     n/a       n/a    8,756,405
+top tree, 360 um gap       xeng_top, base      clock tree      +0.03     0.00     +0.04   n/a       n/a    8,802,193
+top global route, 360 um   xeng_top, base      global route    +0.03     0.00     -0.01   0         n/a    8,810,453
+top detailed route, 360    xeng_top, base      detailed route  n/a       n/a      n/a     0         0      n/a
+top extracted, no ECO      xeng_top, base      final           +0.27     0.00     -0.06   0         0      8,810,567
+top sign-off 2, stopped    xeng_top, base      sign-off        n/a       n/a      -0.055  0         n/a    n/a
+top ECO, extracted         xeng_top, base      final           +0.26     0.00     +0.04   0         0      8,812,913
+top sign-off 3             xeng_top, base      sign-off        +0.062    n/a      +0.048  0         0      n/a
 =========================  ==================  ==============  ========  =======  ======  ========  =====  =========
 
 The sign-off rows give sign-off's own worst slacks over both modes and the three corners, with its max-RC
@@ -42,6 +51,7 @@ Records: lane_count.rst (the two synthesis runs), placement.rst (the three place
 partition's clock tree and its macro clock lead), routing.rst (the partition's global and detailed routing),
 partition_signoff.rst (extraction, the ECO and both sign-off runs), top_floorplan_routing.rst (the top's tree and
 the floorplans that its global route called for), top_route_signoff.rst (the top's tree again, its routing, GDS
-and first sign-off run). The pictures xeng_part_placed.png and xeng_top_placed.png are
+and first sign-off run), top_closure.rst (the floorplan for the corner-turn crossings, the top's ECO and its
+second sign-off, with the partition's sign-off 3 on the new testbench). The pictures xeng_part_placed.png and xeng_top_placed.png are
 drawn by `make pictures` (flow/layout_picture.py) from the last placement of each level, and
-xeng_top_routed.png by `make pictures-final` from the top's final database of the run top_route_signoff.rst.
+xeng_top_routed.png by `make pictures-final` from the top's final database of the run top_closure.rst.

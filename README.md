@@ -15,20 +15,19 @@ table (doc/design_review.rst).
 
 ## Status
 
-The partition `xeng_part` is signed off: `signoff run signoff/xeng_part.toml` gives SIGNOFF PASS on its routed,
-extracted and streamed layout (runs/partition_signoff.rst, figures recorded in runs/signoff.csv). The top
-`xeng_top` is not signed off. It now goes to GDS, with its views, and `signoff run signoff/xeng_top.toml` has been
-run on it whole (runs/top_route_signoff.rst); with its misses listed it ends SIGNOFF OPEN. Its misses, each with
-its figure and cause, stand in signoff/pending: 665 router markers and the shorts among them, all over one
-corner-turn macro where nets between the pair channel and the gap below the tracker cross it on TopMetal1, and
-what follows from them (DRC, LVS shorts, two antenna nets, setup -1.33 ns and slew on two detoured nets); hold at
-the sample inputs (-0.15 ns at fast); one clock pin's slew; scan chain 3 ending on a synchronizer's first stage;
-and a gate-level simulation of the final netlist that fails with one start-up seed. The kit-update ECO is not
-started.
+Both levels are signed off. `signoff run signoff/xeng_part.toml` gives SIGNOFF PASS on the partition's routed,
+extracted and streamed layout (runs/partition_signoff.rst), and gave it again on the testbench and top RTL of
+this pass. `signoff run signoff/xeng_top.toml` gives SIGNOFF PASS on the top's layout after its ECO, in both
+modes and every group (runs/top_closure.rst). Both runs' figures are recorded in runs/signoff.csv. The project's
+own checks pass on the final layouts of both levels. `make signoff` has not been run as one command; its parts
+were run one by one on the stamped stages (see Open items). The kit-update ECO is not started.
 
-RTL freeze: the RTL is frozen at commit `b2b8321`, its last change, which none of the layout runs has called
-into question. From here an RTL change needs a reason from a report, a review or a failing test. The measured
-outlines, for the limits:
+RTL freeze: the RTL was frozen at commit `b2b8321`. One change followed, for a reason from a report: the top's
+sign-off crossings check failed scan chain 3, which ended on a synchronizer's first stage because four
+synchronizer instances of the APB and configuration blocks did not carry the name u_sync that the scan
+stitching looks for (runs/top_route_signoff.rst). Commit `4359f2a` renames them; it changes no logic, and the
+RTL is frozen again there. From here an RTL change needs a reason from a report, a review or a failing test.
+The measured outlines, for the limits:
 
 | Level | Outline (um) | Area (um2) |
 |---|---|---|
@@ -36,8 +35,8 @@ outlines, for the limits:
 | xeng_top (die) | 4,367.10 x 2,729.44 (1.60:1) | 11,919,737.42 |
 
 Figures come from the runs named in the table, on the partition's database after its ECO (flow through
-flow/eco.tcl, commit `a07c56f`), the top's floorplan of commit `297ba13`, and the top's tree and routing
-scripts of commit `559fafa` (runs/top_route_signoff.rst).
+flow/eco.tcl, commit `a07c56f`) and on the top's floorplan, tree and routing scripts of commit `879727d` with its
+ECO script of commit `1dc4cfe` (runs/top_closure.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -47,7 +46,7 @@ scripts of commit `559fafa` (runs/top_route_signoff.rst).
 | Testbench on RTL, both levels | every run passes | 12 of 12 pass | `make bench` |
 | Line and branch coverage | 90% each | top 100% and 99.6%, partition 100% and 98.9% | `make bench` |
 | Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 90%; top 26 of 30, 18 of 20 | `make mutants-part`, `make mutants-top` |
-| Partition sign-off, both modes | SIGNOFF PASS | PASS, 28 checks | runs/partition_signoff.rst |
+| Partition sign-off, both modes | SIGNOFF PASS | PASS, 28 checks; again with this pass's testbench | runs/partition_signoff.rst, runs/top_closure.rst |
 | Partition setup / hold, sign-off | at least 0 | +0.152 ns (func, slow) / +0.019 ns (fast) | runs/partition_signoff.rst |
 | Partition static IR drop | 0.5% of the 2% | 0.11% (1.33 mV) | runs/partition_signoff.rst |
 | Partition DRC, LVS, antennas | clean | 0 markers, pass, 0 | runs/partition_signoff.rst |
@@ -55,20 +54,21 @@ scripts of commit `559fafa` (runs/top_route_signoff.rst).
 | Partition insertion and skew, own script | insertion at most 5.1 ns | 2.739 ns (4.5 ns budget), skew 0.170 ns | `make clock-tree-part` |
 | Hold buffers, own script | under 10% of cell area | partition 202, 0.31% | `make clock-tree-part` |
 | Scan shift, own script | every chain shifts | partition 4 chains of 1,002/1,002/1,002/1,000 | `make scan-shift-part` |
-| Four-state reset, own script | no control output unknown after reset | pass: RTL of both levels, partition netlist, top synthesized netlist | `make reset-x` |
-| Idle standard-cell power, own script | at most 15% of full load | 3.1%, on the top's synthesized netlist without its tree or parasitics (estimate); on the final netlist the check fails to read its activity (listed miss) | `make idle-power` |
+| Four-state reset, own script | no control output unknown after reset | pass: RTL of both levels, both final netlists | `make reset-x` |
+| Idle standard-cell power, own script | at most 15% of full load | 4.3% (11.4 of 265.8 mW), final netlists and SPEFs of both levels, every cell output annotated | `make idle-power` |
 | Die aspect | 1.6:1 | 4,367.10 x 2,729.44 um, 1.600 | `make check-top` |
 | Partition starting utilization | 52% | 52.2% | `make check-part` |
-| Partition channels | at most 40 um | 39.84 um | `make check-top` |
-| Top clock tree, own script | insertion at most 4.5 ns (5.1 ns with the partition), SRAM lead 1.0 ns | clk 3.860 ns, skew 0.723 ns; pclk 0.665 ns; SRAM lead 1.20 to 1.32 ns (tree stage) | `make clock-tree` |
-| Hold buffers at the top, own script | under 10% of cell area | 935, 1.97%; 0.57% over the chip | `make clock-tree` |
-| Top global route | no overflow | 0 overflow, setup +0.05 ns, hold +0.04 ns | runs/top_route_signoff.rst |
-| Top detailed route | no marker | 665 markers over one corner-turn macro (listed miss) | runs/top_route_signoff.rst |
-| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF OPEN: 21 groups pass; gatesim, crossings, routing, antenna, DRC, LVS shorts, slack, clocks and electrical open, every miss in signoff/pending | runs/top_route_signoff.rst |
-| Top power and static IR drop, sign-off | IR drop 0.5% of the 2% | 256.8 mW (221.8 mW macros, partitions included), 0.20% (2.41 mV) | runs/top_route_signoff.rst |
-| Top setup / hold, sign-off | at least 0 | -1.326 ns (func, slow, 4 endpoints) / -0.152 ns (fast, 99 endpoints) | runs/top_route_signoff.rst |
-| Flat timing across both levels, own script | no negative slack | func/slow setup -0.724 ns, fast hold -0.163 ns, slow hold -0.023 ns | `make flat-timing` |
-| Scan shift at the top, own script | every chain shifts | 4 top chains of 927/926/925/124 and the 16 partition chains pass | `make scan-shift-top` |
+| Partition channels | at most 40 um | 39.90 um | `make check-top` |
+| Top clock tree, own script | insertion at most 4.5 ns (5.1 ns with the partition), SRAM lead 1.0 ns | clk 3.721 ns, skew 0.586 ns; pclk 0.739 ns; SRAM lead 1.30 ns (tree stage) | `make clock-tree` |
+| Hold buffers at the top, own script | under 10% of cell area | 1,023, 2.12%; 0.60% over the chip | `make clock-tree` |
+| Top global route | no overflow | 0 overflow, setup +0.03 ns, hold -0.01 ns | runs/top_closure.rst |
+| Top detailed route | no marker | 0 markers, 0 antenna nets; after the ECO 0 and 0 | runs/top_closure.rst |
+| Top sign-off, both modes | SIGNOFF PASS | PASS, 30 groups | runs/top_closure.rst |
+| Top power and static IR drop, sign-off | IR drop 0.5% of the 2% | 257.5 mW (221.8 mW macros, partitions included), 0.16% (1.93 mV) | runs/top_closure.rst |
+| Top setup / hold, sign-off | at least 0 | +0.062 ns (func, slow) / +0.048 ns (fast) | runs/top_closure.rst |
+| Top DRC, LVS, antennas, sign-off | clean | 0 markers, pass, 0 | runs/top_closure.rst |
+| Flat timing across both levels, own script | no negative slack | func/slow setup +0.265 ns, fast hold +0.013 ns; shift +2.319 / +0.013 ns | `make flat-timing` |
+| Scan shift at the top, own script | every chain shifts | 4 top chains of 928/925/925/124 and the 16 partition chains pass | `make scan-shift-top` |
 | Clock-path slew | only where the SDC limits it | does not apply: no SDC sets set_max_transition -clock_path | `make clock-tree-part`, `make clock-tree` |
 
 ## Building and testing
@@ -85,8 +85,8 @@ placed partition to the floorplan and scan targets with flow/check_floorplan.tcl
 
 Flow targets, each a hashed stage that runs again only when its inputs' contents change:
 `make place-part`, `cts-part`, `grt-part`, `route-part`, `eco-part`, `final-part`, `gds-part`, `abstract-part`
-for the partition and `place-top`, `cts-top`, `grt-top`, `route-top`, `final-top`, `gds-top`, `abstract-top` for
-the top. `make views` writes the hand-off views of both levels to build/views/ (GDS, abstract LEF, Liberty for
+for the partition and `place-top`, `cts-top`, `grt-top`, `route-top`, `eco-top`, `final-top`, `gds-top`,
+`abstract-top` for the top. `make views` writes the hand-off views of both levels to build/views/ (GDS, abstract LEF, Liberty for
 each corner from a session of its own, netlist, SPEF, and the SDC of each mode written out resolved).
 
 `make signoff` rebuilds both levels to GDS with their views, runs `signoff run` on each level, and runs the
@@ -115,27 +115,27 @@ the IHP SG13G2 kit ($PDK_ROOT/ihp-sg13g2). build/ holds every result and is not 
 
 ## Open items
 
-Every sign-off and own-check miss of the top stands in signoff/pending with its figure and cause. Beyond them:
+Nothing of the sign-off command stands open at either level. What is left:
 
-- The crossings over corner-turn macro g_macro[1] need a floorplan or placement change: placement spreads the
-  blanking and input logic over the pair channel and the gap on both sides of that macro. Reserving routing over
-  the macros made global routing overflow at the stack's west edge (runs/top_route_signoff.rst). The setup and
-  slew misses on the detoured nets then need a resizing ECO on a clean route.
-- Hold at the sample inputs needs repair against sign-off's parasitics (a scripted ECO on the routed database, as
-  at the partition).
-- Scan chain 3 must end away from a synchronizer's first stage. The own floorplan check passed that chain
-  (`scan/synchronizers` counts only what a first stage drives besides its second stage, not scan_out ports), so
-  that check has a known gap; the sign-off crossings check found it.
-- The final netlist's gate-level simulation fails with start-up seed 1 (assertion hold_bank_free in a partition's
-  pre-accumulator at 4 us) while the synthesized netlist passes with the same seed and equivalence passes; the
-  cause is not yet found.
-- Legalization after the top's tree moves the free registers' root buffer by 1.3 mm (runs/top_route_signoff.rst).
-- `make signoff` has not been run as one command: its parts (views, the partition's sign-off of the last pass,
-  the top's sign-off and the own checks) were run one by one in this pass, on stages that the stamps kept.
-- The idle-power check cannot read the final netlist's activity, so its figure is still the synthesized-netlist
-  estimate.
+- `make signoff` has not been run as one command from a clean checkout. Its parts (both levels' stages to GDS
+  and views, both sign-off runs and every own check with its self-test) were run one by one in this pass, on
+  stages that the stamps kept or rebuilt.
+- The scan stitching finds a synchronizer's first stage by the instance name u_sync. A structural test (a flop
+  whose data input comes from another clock) would not depend on names; changing flow/scan_stitch.tcl reruns
+  the partition's stages, so it waits for the partition's next run. The floorplan check now takes any first
+  stage whose name holds "sync" and counts scan outputs.
+- Flat fast-corner hold across both levels is +0.013 ns, thin against the kit update's extra capacitance.
+- The tree builder leaves 33 registers of the top more than 250 um from their clock buffer. The ECO moves those
+  over 500 um to the nearest leaf net of their clock; two of them are still 385 and 500 um from it, within the
+  clock-pin slew limit.
+- The flow's own report after the ECO shows A_DIN[22] of g_macro[2] at 0.40 ns against 0.38 at the fast corner,
+  which sign-off, on its own extraction, does not report.
+- The top's clock buffers take most of its own idle standard-cell power (5.7 mW of the top's share in a
+  measurement on the last pass's final netlist), well within the 15% target over the chip.
 - The partition's SRAM clock lead is 1.23 ns at slow between nominal arrivals, and 0.98 ns with the 5% derate on
   both branches; hold at every macro input is met in every mode and corner.
+- The partition's floorplan keeps the platform's TopMetal1 tracks (2.28 um). Its signals stay on Metal5 and
+  below, so they route on no TopMetal1 track, and its DRC is clean.
 - The kit's extra DRC rules are left out at both levels, as at a release of a block over 10,000 cells.
 - flow/xeng_part/cts.tcl and flow/xeng_top/cts.tcl share their fanout-splitting part, and the top's repair step
   after the tree is the partition's script. Moving the shared part out reruns the partition's stages.

@@ -139,8 +139,11 @@ Nothing of the sign-off command stands open at either level. What is left:
 - The kit's extra DRC rules are left out at both levels, as at a release of a block over 10,000 cells.
 - flow/xeng_part/cts.tcl and flow/xeng_top/cts.tcl share their fanout-splitting part, and the top's repair step
   after the tree is the partition's script. Moving the shared part out reruns the partition's stages.
-- flow/xeng_top/route.tcl and flow/xeng_top/eco.tcl share their detailed-route and antenna-repair lines. Moving
-  them into one file reruns the top's routing, ECO and sign-off.
+- flow/xeng_top/route.tcl and flow/xeng_top/eco.tcl share their detailed-route and antenna-repair lines. The
+  top's ECO also repeats the partition ECO's sizing of long SRAM-input drivers (flow/eco.tcl) and the tree
+  script's pin-distance proc (flow/xeng_top/cts.tcl), and it takes off the wires of changed cells' nets and of
+  moved clock nets in two loops where one would do. One shared file for these reruns both levels' stages from
+  the partition's ECO on, so it waits for the next run of both.
 - Placement repair leaves sg13g2_buf_1 in data paths at both levels, which the kit-update ECO must swap.
 - Six top-level mutants survive within the bar. Four change only clock-gate enables or the gates' test enable,
   which no functional test sees; one removes the reset of a pipeline flag that the minimum reset length flushes

@@ -53,23 +53,37 @@ check-gpl-part:
 
 # SIGN-OFF
 # Both levels are built to GDS with their hand-off views, then judged by the signoff command and by the
-# project's own checks. Every check runs whatever the others give, and the target fails if any of them failed.
-OWN_CHECKS := check-final check-floorplan-selftest scan-shift-part scan-shift-top scan-shift-selftest reset-x \
-  reset-x-selftest idle-power idle-power-selftest flat-timing-part flat-timing flat-timing-selftest clock-tree-part \
-  clock-tree clock-tree-selftest
+# project's own checks. The partition's sign-off and its own checks run beside the top's flow, once the
+# partition's GDS and timing views exist; the top's follow its views. Every check runs whatever the others
+# give, and the target fails if any of them failed.
+PART_CHECKS := scan-shift-part scan-shift-selftest flat-timing-part flat-timing-selftest clock-tree-part clock-tree-selftest
+TOP_CHECKS := check-final check-floorplan-selftest scan-shift-top reset-x reset-x-selftest idle-power idle-power-selftest \
+  flat-timing clock-tree
+OWN_CHECKS := $(PART_CHECKS) $(TOP_CHECKS)
+SIGNOFF_JOBS ?= 8
 
-signoff: views
+.PHONY: signoff-part-branch signoff-top-branch
+signoff:
+	$(MAKE) -k -j 2 --output-sync=recurse signoff-part-branch signoff-top-branch
+
+# The partition's branch takes four sign-off jobs, since the top's flow runs beside it on eight threads.
+signoff-part-branch: $(PART_GDS) $(PART_ABSTRACT)
 	status=0; \
-	$(MAKE) signoff-part || status=1; \
+	$(MAKE) signoff-part SIGNOFF_JOBS=4 || status=1; \
+	$(MAKE) own-checks OWN_CHECKS="$(PART_CHECKS)" || status=1; \
+	exit $$status
+
+signoff-top-branch: views
+	status=0; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) own-checks OWN_CHECKS="$(TOP_CHECKS)" || status=1; \
 	exit $$status
 
 signoff-part:
-	$(SIGNOFF) signoff/xeng_part.toml -j 8
+	$(SIGNOFF) signoff/xeng_part.toml -j $(SIGNOFF_JOBS)
 
 signoff-top:
-	$(SIGNOFF) signoff/xeng_top.toml -j 8
+	$(SIGNOFF) signoff/xeng_top.toml -j $(SIGNOFF_JOBS)
 
 own-checks:
 	status=0; \

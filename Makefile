@@ -67,7 +67,7 @@ signoff:
 	$(MAKE) -k -j 2 --output-sync=recurse signoff-part-branch signoff-top-branch
 
 # The partition's branch takes four sign-off jobs, since the top's flow runs beside it on eight threads.
-signoff-part-branch: $(PART_GDS) $(PART_ABSTRACT)
+signoff-part-branch: gds-part abstract-part
 	status=0; \
 	$(MAKE) signoff-part SIGNOFF_JOBS=4 || status=1; \
 	$(MAKE) own-checks OWN_CHECKS="$(PART_CHECKS)" || status=1; \

@@ -93,7 +93,8 @@ each corner from a session of its own, netlist, SPEF, and the SDC of each mode w
 project's own checks, each of which has a self-test that must see it fail on a bad input it derives: the final
 floorplan check (`check-final`), scan shift (`scan-shift-part`, `scan-shift-top`), four-state reset (`reset-x`),
 idle power (`idle-power`), flat timing across the hierarchy (`flat-timing-part`, `flat-timing`) and the clock
-tree with hold-buffer area (`clock-tree-part`, `clock-tree`). It runs outside CI and takes hours.
+tree with hold-buffer area (`clock-tree-part`, `clock-tree`). The partition's sign-off and own checks run beside
+the top's flow once the partition's GDS and views exist. It runs outside CI and takes hours.
 
 Tools: the project needs the installed `signoff` command, which is its sign-off, together with
 OpenROAD-flow-scripts ($FLOW_HOME), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and

@@ -240,6 +240,12 @@ module xeng_tb;
   int          count_values [$];
   real         count_times [$];
 
+  // port levels from the first word 0 after a core reset
+  bit          timeline_on = 1'b0;
+  int          timeline_base = 0;
+  longint      timeline_anchor = -1;
+  logic [2:0]  timeline [$];
+
   // coverage of the blanking cases
   int          cover_clamp = 0;
   int          cover_median_top = 0;
@@ -998,6 +1004,12 @@ module xeng_tb;
 
     // block-sets are modelled here only, after any open choice was settled by this edge's beat
     drain_pending();
+
+    // port levels for the reset comparison
+    if (timeline_on) begin
+      if (timeline_anchor < 0 && word0_cycles.size() > timeline_base) timeline_anchor = word0_cycles[timeline_base];
+      if (timeline_anchor >= 0) timeline.push_back({sample_ready, dump_valid, dump_last});
+    end
   endfunction
 
   function automatic void drive_edge();
@@ -1591,6 +1603,57 @@ module xeng_tb;
     traffic(3000, 6000);
   endtask
 
+  // A core reset leaves nothing of the work before it, so with sample_valid and dump_ready held high the ports
+  // repeat cycle for cycle from the first word 0 after each reset. The second and third resets fall in the second
+  // block-set of an integration and late in the first block-set of the next. The word 0 transfers locate them,
+  // since a bank is refilled only once the core has read it.
+  task automatic repeated_core_resets();
+    logic [2:0] previous [$];
+    int blocksets;
+    int delay;
+    int count;
+    int length;
+    poll_on = 1'b0;
+    valid_mode = VALID_ALWAYS;
+    ready_mode = READY_ALWAYS;
+    stream_mode = MODE_RANDOM;
+    stream_on = 1'b1;
+    configure(TRAFFIC_CONFIG);
+    for (int trial = 0; trial < 3; trial++) begin
+      pulse_reset(now_ns() + random_fraction() * 2.0 * half_ns, 1'b1, 1'b0);
+      timeline.delete();
+      timeline_base = word0_cycles.size();
+      timeline_anchor = -1;
+      timeline_on = 1'b1;
+
+      // word 0 of block-set 2 starts the core on block-set 1, word 0 of block-set 3 on block-set 2
+      blocksets = trial == 0 ? 3 : 4;
+      delay = trial == 0 ? random_range(200, 1000) : random_range(400, 1000);
+      count = 0;
+      while (word0_cycles.size() < timeline_base + blocksets) begin
+        @(posedge clk);
+        count++;
+        if (count > 20000) fatal("block-sets stopped after rst_n");
+      end
+      cycles(delay);
+      timeline_on = 1'b0;
+
+      if (trial > 0) begin
+        length = previous.size() < timeline.size() ? previous.size() : timeline.size();
+        for (int k = 0; k < length; k++) begin
+          if (timeline[k] !== previous[k]) begin
+            error({$sformatf("%0d cycles after the first word 0 that followed rst_n, ", k),
+                   $sformatf("{sample_ready, dump_valid, dump_last} is %b, but %b after the previous rst_n",
+                             timeline[k], previous[k])});
+            break;
+          end
+        end
+        $display("rst_n %0d: %0d cycles from word 0 compared with the previous rst_n", trial, length);
+      end
+      previous = timeline;
+    end
+  endtask
+
   task automatic test_resets();
     int order [3];
     int swap;
@@ -1616,6 +1679,7 @@ module xeng_tb;
         default: both_reset_in_traffic();
       endcase
     end
+    repeated_core_resets();
     stream_on = 1'b0;
     poll_on = 1'b0;
     ready_mode = READY_ALWAYS;

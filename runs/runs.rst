@@ -41,6 +41,8 @@ top extracted, no ECO      xeng_top, base      final           +0.27     0.00   
 top sign-off 2, stopped    xeng_top, base      sign-off        n/a       n/a      -0.055  0         n/a    n/a
 top ECO, extracted         xeng_top, base      final           +0.26     0.00     +0.04   0         0      8,812,913
 top sign-off 3             xeng_top, base      sign-off        +0.062    n/a      +0.048  0         0      n/a
+partition, make signoff    xeng_part, base     sign-off        +0.152    n/a      +0.019  0         0      n/a
+top, make signoff          xeng_top, base      sign-off        +0.062    n/a      +0.048  0         0      n/a
 =========================  ==================  ==============  ========  =======  ======  ========  =====  =========
 
 The sign-off rows give sign-off's own worst slacks over both modes and the three corners, with its max-RC
@@ -52,6 +54,7 @@ partition's clock tree and its macro clock lead), routing.rst (the partition's g
 partition_signoff.rst (extraction, the ECO and both sign-off runs), top_floorplan_routing.rst (the top's tree and
 the floorplans that its global route called for), top_route_signoff.rst (the top's tree again, its routing, GDS
 and first sign-off run), top_closure.rst (the floorplan for the corner-turn crossings, the top's ECO and its
-second sign-off, with the partition's sign-off 3 on the new testbench). The pictures xeng_part_placed.png and xeng_top_placed.png are
+second sign-off, with the partition's sign-off 3 on the new testbench), full_signoff.rst (one `make signoff` from a
+clean checkout, and the stricter antenna count). The pictures xeng_part_placed.png and xeng_top_placed.png are
 drawn by `make pictures` (flow/layout_picture.py) from the last placement of each level, and
 xeng_top_routed.png by `make pictures-final` from the top's final database of the run top_closure.rst.

@@ -15,12 +15,13 @@ table (doc/design_review.rst).
 
 ## Status
 
-Both levels are signed off. `signoff run signoff/xeng_part.toml` gives SIGNOFF PASS on the partition's routed,
-extracted and streamed layout (runs/partition_signoff.rst), and gave it again on the testbench and top RTL of
-this pass. `signoff run signoff/xeng_top.toml` gives SIGNOFF PASS on the top's layout after its ECO, in both
-modes and every group (runs/top_closure.rst). Both runs' figures are recorded in runs/signoff.csv. The project's
-own checks pass on the final layouts of both levels. `make signoff` has not been run as one command; its parts
-were run one by one on the stamped stages (see Open items). The kit-update ECO is not started.
+Both levels are signed off. One `make signoff` on a clean clone of commit `56a4030` rebuilt both levels from
+the RTL to GDS and hand-off views, and gave SIGNOFF PASS at each level, in both modes and every group, with
+every own check and self-test passing (runs/full_signoff.rst). Each database it wrote is byte for byte the one
+of the stage-by-stage runs before (runs/partition_signoff.rst, runs/top_closure.rst), so their figures stand.
+Both sign-off runs' recorded figures are in runs/signoff.csv. The testbench changed after that run (commit
+`344261f`), and its bench, coverage, gate-level and mutant groups were run again at both levels and pass. The
+kit-update ECO is not started.
 
 RTL freeze: the RTL was frozen at commit `b2b8321`. One change followed, for a reason from a report: the top's
 sign-off crossings check failed scan chain 3, which ended on a synchronizer's first stage because four
@@ -45,7 +46,7 @@ ECO script of commit `1dc4cfe` (runs/top_closure.rst).
 | One-block-set integrations | paced by the dump port | 1,728 cycles a block-set | `make bench-top`, test=lengths |
 | Testbench on RTL, both levels | every run passes | 12 of 12 pass | `make bench` |
 | Line and branch coverage | 90% each | top 100% and 99.6%, partition 100% and 98.9% | `make bench` |
-| Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 90%; top 26 of 30, 18 of 20 | `make mutants-part`, `make mutants-top` |
+| Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 95%; top 26 of 30, 18 of 20 (testbench of commit `344261f`) | `make mutants-part`, `make mutants-top` |
 | Partition sign-off, both modes | SIGNOFF PASS | PASS, 28 checks; again with this pass's testbench | runs/partition_signoff.rst, runs/top_closure.rst |
 | Partition setup / hold, sign-off | at least 0 | +0.152 ns (func, slow) / +0.019 ns (fast) | runs/partition_signoff.rst |
 | Partition static IR drop | 0.5% of the 2% | 0.11% (1.33 mV) | runs/partition_signoff.rst |
@@ -118,9 +119,6 @@ the IHP SG13G2 kit ($PDK_ROOT/ihp-sg13g2). build/ holds every result and is not 
 
 Nothing of the sign-off command stands open at either level. What is left:
 
-- `make signoff` has not been run as one command from a clean checkout. Its parts (both levels' stages to GDS
-  and views, both sign-off runs and every own check with its self-test) were run one by one in this pass, on
-  stages that the stamps kept or rebuilt.
 - The scan stitching finds a synchronizer's first stage by the instance name u_sync. A structural test (a flop
   whose data input comes from another clock) would not depend on names; changing flow/scan_stitch.tcl reruns
   the partition's stages, so it waits for the partition's next run. The floorplan check now takes any first
@@ -137,6 +135,13 @@ Nothing of the sign-off command stands open at either level. What is left:
   both branches; hold at every macro input is met in every mode and corner.
 - The partition's floorplan keeps the platform's TopMetal1 tracks (2.28 um). Its signals stay on Metal5 and
   below, so they route on no TopMetal1 track, and its DRC is clean.
+- The kit's antenna deck, run by hand with a diode counted only where it joins the net below the gate's
+  metal (the stricter reading that the sign-off command's closing notes give for this kit), marks 10 gates on
+  the top's GDS: six inside the partition's accumulator SRAMs (address, data and tied BIST inputs), three
+  inside corner-turn SRAMs g_macro[0], [1] and [5], and the scan input of one spine register. Their cumulative
+  ratios are 200.5 to 225.8 against 200, and four are over 220. OpenROAD's antenna check and the sign-off
+  command pass them all. A diode beside each of these pins, joined on Metal1, would clear them, and reruns both
+  levels from detailed routing (runs/full_signoff.rst).
 - The kit's extra DRC rules are left out at both levels, as at a release of a block over 10,000 cells.
 - flow/xeng_part/cts.tcl and flow/xeng_top/cts.tcl share their fanout-splitting part, and the top's repair step
   after the tree is the partition's script. Moving the shared part out reruns the partition's stages.
@@ -146,7 +151,12 @@ Nothing of the sign-off command stands open at either level. What is left:
   moved clock nets in two loops where one would do. One shared file for these reruns both levels' stages from
   the partition's ECO on, so it waits for the next run of both.
 - Placement repair leaves sg13g2_buf_1 in data paths at both levels, which the kit-update ECO must swap.
-- Six top-level mutants survive within the bar. Four change only clock-gate enables or the gates' test enable,
-  which no functional test sees; one removes the reset of a pipeline flag that the minimum reset length flushes
-  anyway; one moves a hold decision by a cycle at a block-set edge, which only shortens a needless hold.
+- Six top-level mutants and two of the partition survive within the bar. Each was simulated with the ports'
+  transfers and ready and valid edges printed cycle by cycle, and none changed them in any run. Four top mutants
+  hold a clock-gate enable or a gate's test enable on, which costs only power. One removes the reset of lane_end,
+  which three edges of the clock that runs in reset clear. One lets the spine hold be judged a cycle early, which
+  raises no hold that the design would not raise. In the partition, the reset synchronizer's first stage stuck at
+  1 releases the partition a clock before the top, before any beat can arrive, and the queue's outstanding-read
+  term of the clock enable is covered by other terms in every reachable state. The resets runs now compare the
+  ports cycle for cycle after three core resets, which caught a third partition survivor (front_first never reset).
 - The kit-update ECO.

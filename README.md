@@ -95,7 +95,8 @@ project's own checks, each of which has a self-test that must see it fail on a b
 floorplan check (`check-final`), scan shift (`scan-shift-part`, `scan-shift-top`), four-state reset (`reset-x`),
 idle power (`idle-power`), flat timing across the hierarchy (`flat-timing-part`, `flat-timing`) and the clock
 tree with hold-buffer area (`clock-tree-part`, `clock-tree`). The partition's sign-off and own checks run beside
-the top's flow once the partition's GDS and views exist. It runs outside CI and takes hours.
+the top's flow once the partition's GDS and views exist. It runs outside CI and takes about three hours on
+eight threads (runs/full_signoff.rst).
 
 Tools: the project needs the installed `signoff` command, which is its sign-off, together with
 OpenROAD-flow-scripts ($FLOW_HOME), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and
@@ -151,12 +152,15 @@ Nothing of the sign-off command stands open at either level. What is left:
   moved clock nets in two loops where one would do. One shared file for these reruns both levels' stages from
   the partition's ECO on, so it waits for the next run of both.
 - Placement repair leaves sg13g2_buf_1 in data paths at both levels, which the kit-update ECO must swap.
-- Six top-level mutants and two of the partition survive within the bar. Each was simulated with the ports'
-  transfers and ready and valid edges printed cycle by cycle, and none changed them in any run. Four top mutants
-  hold a clock-gate enable or a gate's test enable on, which costs only power. One removes the reset of lane_end,
-  which three edges of the clock that runs in reset clear. One lets the spine hold be judged a cycle early, which
-  raises no hold that the design would not raise. In the partition, the reset synchronizer's first stage stuck at
-  1 releases the partition a clock before the top, before any beat can arrive, and the queue's outstanding-read
-  term of the clock enable is covered by other terms in every reachable state. The resets runs now compare the
-  ports cycle for cycle after three core resets, which caught a third partition survivor (front_first never reset).
+- Six top-level mutants and two of the partition survive within the bar. Each was simulated in the backpressure,
+  resets, bursty, lengths, workload and alignment runs with the ports' transfers and ready and valid edges
+  printed cycle by cycle, and none changed them. Four top mutants hold a clock-gate enable or a gate's test
+  enable on, which costs only power. One removes the reset of lane_end, which three edges of the clock that runs
+  in reset clear. One lets the spine hold be judged a cycle early, which by our reading of the hold rule raises
+  no hold that the design would not raise. In the partition, the reset synchronizer's first stage stuck at 1
+  releases the partition a clock before the top, before any beat can arrive, and the queue's outstanding-read
+  term of the clock enable is covered by other terms in every state that these runs reached. The resets runs
+  now compare the ports cycle for cycle after three core resets, which caught a third partition survivor
+  (front_first never reset). That comparison assumes that the ports' timing does not depend on sample data,
+  which holds in every run so far; a design change that broke it would fail the test without a fault.
 - The kit-update ECO.

@@ -243,7 +243,6 @@ module xeng_tb;
   // port levels from the first word 0 after a core reset
   bit          timeline_on = 1'b0;
   int          timeline_base = 0;
-  longint      timeline_anchor = -1;
   logic [2:0]  timeline [$];
 
   // coverage of the blanking cases
@@ -1007,8 +1006,7 @@ module xeng_tb;
 
     // port levels for the reset comparison
     if (timeline_on) begin
-      if (timeline_anchor < 0 && word0_cycles.size() > timeline_base) timeline_anchor = word0_cycles[timeline_base];
-      if (timeline_anchor >= 0) timeline.push_back({sample_ready, dump_valid, dump_last});
+      if (word0_cycles.size() > timeline_base) timeline.push_back({sample_ready, dump_valid, dump_last});
     end
   endfunction
 
@@ -1623,7 +1621,6 @@ module xeng_tb;
       pulse_reset(now_ns() + random_fraction() * 2.0 * half_ns, 1'b1, 1'b0);
       timeline.delete();
       timeline_base = word0_cycles.size();
-      timeline_anchor = -1;
       timeline_on = 1'b1;
 
       // word 0 of block-set 2 starts the core on block-set 1, word 0 of block-set 3 on block-set 2

@@ -61,3 +61,7 @@ load_ff = 10
 figure = "lane_cycles_per_vector"
 value = "bench_vector_cycles * bench_lanes"
 max = 144
+
+[[goal]]
+figure = "die_area_um2"
+max = 11920000

@@ -13,7 +13,7 @@ SIGNOFF := signoff run
 # CHECKS RUN IN CI
 # The bench and its mutants run beside the flow, which takes eight threads.
 ci:
-	$(MAKE) check-lanes model-test
+	$(MAKE) check-lanes model-test kit-views-test kit-views-selftest
 	$(MAKE) -j 3 --output-sync=target ci-function ci-part-bench ci-flow
 
 ci-function: bench-top mutants-top
@@ -52,19 +52,25 @@ check-gpl-part:
 	$(MAKE) check-part CHECK_STAGE=3_1_global_place
 
 # SIGN-OFF
-# Both levels are built to GDS with their hand-off views, then judged by the signoff command and by the
-# project's own checks. The partition's sign-off and its own checks run beside the top's flow, once the
-# partition's GDS and timing views exist; the top's follow its views. Every check runs whatever the others
-# give, and the target fails if any of them failed.
-PART_CHECKS := scan-shift-part scan-shift-selftest flat-timing-part flat-timing-selftest clock-tree-part clock-tree-selftest
+# Both levels are built to GDS with their hand-off views, frozen and after the kit update's ECO, then judged by
+# the signoff command and by the project's own checks. Four branches run side by side: each level's sign-off
+# starts once its layout and views exist, the partition's beside the top's flow, and the ECO's once its stage
+# has run. Every check runs whatever the others give, and the target fails if any of them failed.
+PART_CHECKS := scan-shift-part scan-shift-selftest flat-timing-part flat-timing-selftest clock-tree-part clock-tree-selftest \
+  antenna-part antenna-selftest
 TOP_CHECKS := check-final check-floorplan-selftest scan-shift-top reset-x reset-x-selftest idle-power idle-power-selftest \
   flat-timing clock-tree
-OWN_CHECKS := $(PART_CHECKS) $(TOP_CHECKS)
+KIT_PART_CHECKS := kit-views-test kit-views-selftest kit-scan-shift-part kit-flat-timing-part kit-clock-tree-part \
+  kit-antenna-part
+KIT_TOP_CHECKS := kit-banned kit-banned-selftest kit-check-final kit-check-floorplan-selftest kit-scan-shift-top kit-reset-x \
+  kit-idle-power kit-flat-timing kit-clock-tree
+OWN_CHECKS := $(PART_CHECKS) $(TOP_CHECKS) antenna-top
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff-part-branch signoff-top-branch
+.PHONY: signoff-part-branch signoff-top-branch signoff-kit-part-branch signoff-kit-top-branch signoff-kit-part signoff-kit-top
 signoff:
-	$(MAKE) -k -j 2 --output-sync=recurse signoff-part-branch signoff-top-branch
+	$(MAKE) -k -j 4 --output-sync=recurse signoff-part-branch signoff-top-branch signoff-kit-part-branch \
+	  signoff-kit-top-branch
 
 # The partition's branch takes four sign-off jobs, since the top's flow runs beside it on eight threads.
 signoff-part-branch: gds-part abstract-part
@@ -73,10 +79,31 @@ signoff-part-branch: gds-part abstract-part
 	$(MAKE) own-checks OWN_CHECKS="$(PART_CHECKS)" || status=1; \
 	exit $$status
 
-signoff-top-branch: views
+# The top's antenna check runs on one thread for about an hour, so it starts first and runs beside the rest.
+signoff-top-branch: views-frozen
 	status=0; \
+	mkdir -p build/checks; \
+	$(MAKE) antenna-top > build/checks/antenna_top.log 2>&1 & antenna=$$!; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) own-checks OWN_CHECKS="$(TOP_CHECKS)" || status=1; \
+	wait $$antenna || { echo "own check failed: antenna-top"; status=1; }; \
+	cat build/checks/antenna_top.log; \
+	exit $$status
+
+signoff-kit-part-branch: kit-eco-part
+	status=0; \
+	$(MAKE) signoff-kit-part SIGNOFF_JOBS=4 || status=1; \
+	$(MAKE) own-checks OWN_CHECKS="$(KIT_PART_CHECKS)" || status=1; \
+	exit $$status
+
+signoff-kit-top-branch: views-kit
+	status=0; \
+	mkdir -p build/checks; \
+	$(MAKE) kit-antenna-top > build/checks/kit_antenna_top.log 2>&1 & antenna=$$!; \
+	$(MAKE) signoff-kit-top SIGNOFF_JOBS=4 || status=1; \
+	$(MAKE) own-checks OWN_CHECKS="$(KIT_TOP_CHECKS)" || status=1; \
+	wait $$antenna || { echo "own check failed: kit-antenna-top"; status=1; }; \
+	cat build/checks/kit_antenna_top.log; \
 	exit $$status
 
 signoff-part:
@@ -84,6 +111,12 @@ signoff-part:
 
 signoff-top:
 	$(SIGNOFF) signoff/xeng_top.toml -j $(SIGNOFF_JOBS)
+
+signoff-kit-part:
+	$(SIGNOFF) signoff/xeng_part_kit_update.toml -j $(SIGNOFF_JOBS)
+
+signoff-kit-top:
+	$(SIGNOFF) signoff/xeng_top_kit_update.toml -j $(SIGNOFF_JOBS)
 
 own-checks:
 	status=0; \
@@ -95,3 +128,4 @@ clean:
 
 -include flow/flow.mk
 -include checks/*.mk
+-include eco/*.mk

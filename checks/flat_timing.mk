@@ -1,7 +1,8 @@
 # FLAT TIMING
 # Both levels are timed as one netlist in OpenSTA, each partition with its own SPEF, in one session for each mode
 # and corner. FLAT_PARASITICS=no leaves the top's SPEF out (a placed top has none), which gives an estimate
-# under another name and never a pass of this check.
+# under another name and never a pass of this check. FLAT_CORNER_SPEF=yes reads at the slow and fast corners
+# the copies of each SPEF that end in _slow.spef and _fast.spef.
 
 # The clock tree check includes this file too, so it is read once.
 ifeq ($(flat_timing_included),)
@@ -17,6 +18,8 @@ FLAT_PART_SPEF ?= build/flow/xeng_part/base/6_final.spef
 FLAT_TOP_SDC ?= constraints/xeng_top.sdc
 FLAT_PART_SDC ?= constraints/xeng_part.sdc
 FLAT_PARASITICS ?= yes
+FLAT_CORNER_SPEF ?= no
+FLAT_CELL_LIB_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_JOBS ?= 4
@@ -41,6 +44,7 @@ flat_sessions = cd $(FLAT_ROOT) && mkdir -p $(strip $(4)) && \
   FLAT_DIR=$(strip $(4)) FLAT_DESIGN=$(strip $(5)) FLAT_NETLISTS="$(strip $(6))" FLAT_SPEF="$(strip $(7))" \
   FLAT_BLOCK="$(strip $(8))" FLAT_BLOCK_SPEF="$(strip $(9))" FLAT_SDC=$(strip $(10)) FLAT_MODES="$(FLAT_MODES)" \
   FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_JOBS=$(FLAT_JOBS) FLAT_TIMEOUT=$(FLAT_TIMEOUT) \
+  FLAT_CORNER_SPEF=$(FLAT_CORNER_SPEF) FLAT_CELL_LIB_DIR=$(FLAT_CELL_LIB_DIR) \
   checks/flat_timing/sessions.sh $(strip $(1)) $(strip $(2)) $(strip $(3)) $(strip $(11))
 
 .PHONY: flat-timing flat-timing-part flat-timing-selftest

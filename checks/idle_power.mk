@@ -12,6 +12,7 @@ IDLE_POWER_LIMIT := 0.15
 # OpenSTA's propagation, and the ratio hardly moves even with no top cell annotated, so only this count shows
 # a lost class of names, such as the flat names of a final netlist.
 IDLE_POWER_LEAST_ANNOTATED := 0.99
+IDLE_POWER_CELL_LIB ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 IDLE_POWER_PART_NETLIST ?= $(wildcard $(IDLE_POWER_ROOT)/build/flow/xeng_part/base/6_final.v)
 IDLE_POWER_PART_SPEF ?= $(wildcard $(IDLE_POWER_ROOT)/build/flow/xeng_part/base/6_final.spef)
@@ -20,7 +21,7 @@ IDLE_POWER_TOP_NETLIST ?= $(firstword $(wildcard $(IDLE_POWER_ROOT)/build/flow/x
 IDLE_POWER_TOP_SPEF ?= $(if $(findstring 6_final,$(IDLE_POWER_TOP_NETLIST)),$(wildcard $(IDLE_POWER_ROOT)/build/flow/xeng_top/base/6_final.spef))
 
 idle_power_run = cd $(IDLE_POWER_ROOT) && PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) IDLE_POWER_LIMIT=$(IDLE_POWER_LIMIT) \
-  IDLE_POWER_LEAST_ANNOTATED=$(IDLE_POWER_LEAST_ANNOTATED) \
+  IDLE_POWER_LEAST_ANNOTATED=$(IDLE_POWER_LEAST_ANNOTATED) IDLE_POWER_CELL_LIB=$(IDLE_POWER_CELL_LIB) \
   IDLE_POWER_TOP_NETLIST="$(IDLE_POWER_TOP_NETLIST)" IDLE_POWER_PART_NETLIST="$(IDLE_POWER_PART_NETLIST)" \
   IDLE_POWER_TOP_SPEF="$(IDLE_POWER_TOP_SPEF)" IDLE_POWER_PART_SPEF="$(IDLE_POWER_PART_SPEF)" \
   checks/idle_power/idle_power.sh $(1)

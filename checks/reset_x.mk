@@ -9,6 +9,8 @@ RESET_X_PART_NETLIST ?= $(wildcard $(RESET_X_ROOT)/build/flow/xeng_part/base/6_f
 RESET_X_TOP_NETLIST ?= $(firstword $(wildcard $(RESET_X_ROOT)/build/flow/xeng_top/base/6_final.v \
   $(RESET_X_ROOT)/build/flow/results/ihp-sg13g2/xeng_top/base/1_2_yosys.v))
 
+RESET_X_CASES ?= rtl-top rtl-part net-part net-top
+
 reset_x_run = cd $(RESET_X_ROOT) && PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
   RESET_X_TOP_FILES="$(1)" RESET_X_PART_FILES="$(call RESET_X_RTL,xeng_part)" \
   RESET_X_TOP_NETLIST="$(RESET_X_TOP_NETLIST)" RESET_X_PART_NETLIST="$(RESET_X_PART_NETLIST)" \
@@ -17,7 +19,7 @@ reset_x_run = cd $(RESET_X_ROOT) && PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) 
 .PHONY: reset-x reset-x-selftest
 
 reset-x:
-	@$(call reset_x_run,$(call RESET_X_RTL,xeng_top),$(RESET_X_WORK) rtl-top rtl-part net-part net-top)
+	@$(call reset_x_run,$(call RESET_X_RTL,xeng_top),$(RESET_X_WORK) $(RESET_X_CASES))
 
 # The selftest takes the dump merge without the reset of dump_valid, which must fail, after the good RTL passes.
 RESET_X_BAD := $(RESET_X_WORK)/selftest/xeng_dump.sv

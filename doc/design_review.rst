@@ -2,8 +2,9 @@ Hokiva-XENG design review
 =========================
 
 Rows 1 to 13 are the findings of the design review of the plan, made before any design work from the statement
-of work and the plan alone. Rows 14 to 16 come from a second review of the fixed plan. Every fix below is in the
-Hokiva-XENG plan or the Hokiva-XENG interface.
+of work and the plan alone. Rows 14 to 16 come from a second review of the fixed plan, row 17
+from the top's first floorplans, and rows 18 to 23 from a read of the signed-off layouts and their reports. The
+fixes of rows 1 to 16 are in the Hokiva-XENG plan or the Hokiva-XENG interface.
 
 Runs marked planned do not exist yet and are due with the first full pass of the flow.
 
@@ -146,3 +147,57 @@ Runs marked planned do not exist yet and are due with the first full pass of the
        gaps, and the sample pins face the gap below the tracker.
      - global-route overflow of the top, three congestion iterations on the placed and clocked databases
        (run record of the top's floorplan and routing); floorplan check script (die/aspect)
+   * - 18
+     - The kit's antenna deck, with a diode counted only where it joins the net below the gate's metal, marked 10
+       gates at ratios of 200.5 to 225.8 against 200 on the signed-off GDS. The six in the partition sat on tie
+       nets of SRAM BIST and spare inputs with 165 to 330 um of Metal4 from ties placed up to 390 um away, the
+       others on corner-turn SRAM inputs and a spine scan input on a net into a partition.
+     - high
+     - Before global routing, the tied SRAM inputs of each value share a tie cell in the row beside each 20 um of
+       pin edge, every SRAM input on a net that spans more than 60 um gets an sg13g2_antennanp beside its pin,
+       and at the top every gate on a net into a partition more than 60 um from its driver gets one too.
+     - `make antenna-part`, `make antenna-top` (the stricter deck as an own check of `make signoff`, with a
+       self-test on a generated wire); run record Closure rerun
+   * - 19
+     - 33 top registers stood more than 250 um from their clock buffer (the farthest 883 um), because the tree
+       builder clusters only nets of more than 200 sinks and splits smaller ones into halves of equal count.
+       The flow's ECO moved those over 500 um to nearer leaves.
+     - medium
+     - The top's tree script moves each leaf buffer among its registers, and gives a register still more than
+       150 um away the nearest leaf of its clock with room, or a new buf_16 at the same depth. The ECO no longer
+       moves registers.
+     - `make clock-tree`; run record Closure rerun
+   * - 20
+     - The partition's SRAM clock lead read 0.98 ns with the 5% derate on both branches, under the plan's
+       1.0 ns. The plan's 1.0 ns already held the derate, so the derated figure counted it twice.
+     - low
+     - The plan's derivation now sets 0.8 ns on derated arrivals (1.0 ns between nominal ones). Hold at every
+       timed SRAM input was measured at +0.523 ns at slow and +0.251 ns at fast, in both modes.
+     - sign-off slack (hold at the SRAM inputs, every mode and corner); run record Closure rerun
+   * - 21
+     - The flow's final report showed a corner-turn SRAM data input at 0.40 ns against 0.38 at fast, which
+       sign-off did not. The flow read the nominal SPEF at every corner where sign-off scales capacitance by
+       1.12 at slow and 0.88 at fast, read the SDC before the SPEF, and left a cloned cell with a / in its name
+       without parasitics.
+     - medium
+     - The final stage and the top's ECO read one scaled copy of the extraction a corner, with | as the divider,
+       and the constraints after them. The top's ECO sizes up the driver of any SRAM input above 90% of its
+       slew limit.
+     - final stage report against sign-off's electrical check, both levels; run record Closure rerun
+   * - 22
+     - Scan stitching found a synchronizer's first stage by the instance name u_sync, so a renamed wrapper put a
+       first stage at a chain's end, which the top's crossings check then failed.
+     - medium
+     - First stages are found by their connections (data from a register of another clock or from a port that
+       the flop's clock does not time, or a tied data input reset straight from a port). The floorplan check
+       uses the same rule and requires one first stage in each synchronizer wrapper of the top.
+     - `make check-floorplan-selftest` (a chain ending at a first stage must fail); sign-off crossings
+   * - 23
+     - Timed with the kit update's extraction rules and no ECO, the signed-off layouts missed setup at slow by
+       0.192 ns in the partition and 0.385 ns at the top, and three top pins broke their slew limit.
+     - high
+     - The kit-update ECO closes each level on its signed-off database by sizing, buffering and hold buffers of
+       drive 2 and more, and sizes up the driver of every pin over its slew limit on extracted wires. No path
+       needed a frozen object moved, so the frozen flow keeps its repair margins.
+     - `make kit-time-frozen`; `make kit-eco-part` and `make kit-eco-top` with the sign-off of each ECO; run
+       record Closure rerun

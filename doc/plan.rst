@@ -425,10 +425,14 @@ The read budgets leave no room for logic, so every macro output goes straight in
 macro. Port budgets are taken against the mean clock arrival at the port registers, and every port is registered
 at the boundary.
 
-The SRAM clock lead must cover the input hold of 1.04 ns and the 50 ps hold uncertainty, less the launching
-flop's clock-to-output of about 0.3 ns, after the 5% derate on the two clock branches (about 0.25 ns on a 3 ns
-tree). That needs about 1.0 ns, which we take as the minimum at slow. It scales to about 0.45 ns at fast against a
-hold of 0.40 ns.
+The SRAM clock lead is the earliest arrival at a register that drives an SRAM input, with its 0.95 early derate,
+less the latest arrival at the SRAM's clock pins, with its 1.05 late derate. It must cover the SRAM's input hold of
+at most 1.04 ns and the 50 ps hold uncertainty, less the launching flop's clock-to-output of about 0.33 ns, so the
+lead must be at least 1.04 + 0.05 - 0.33 = 0.76 ns at slow, and we take 0.8 ns as the minimum. The derate is
+already in both arrivals and is not counted again. Between nominal arrivals the same minimum reads about 1.0 ns,
+since the derate of the two branches is about 0.25 ns on a 3 ns tree. At fast the sum is 0.40 + 0.05 - 0.14 =
+0.31 ns. Both branches leave the clock at the partition's root gate, so the timer gives back the derate of the
+path up to the gate (0.09 ns at slow, 0.04 ns at fast), which stays as margin.
 
 The exceptions are:
 
@@ -447,7 +451,8 @@ unchanged. The 0.6 ns margin covers the update's 12% more capacitance on Metal1 
 the partition tree), and the ECO measures insertion again. Trees use sg13g2_buf_2 and larger only, so the kit
 update bans no cell in them.
 
-The SRAM clock pins hang on an early branch that leads their registers by at least 1.0 ns at slow. The early
+The SRAM clock pins hang on an early branch that leads their registers by at least 0.8 ns at slow on derated
+arrivals. The early
 clock also widens the read paths, while register-to-SRAM paths keep about 6 ns after the early clock, the SRAM
 setup of up to 0.5 ns and the derate.
 

@@ -53,10 +53,15 @@ proc overlaps {a b} {
 }
 
 # STARTING UTILIZATION
-# Measured on the partition's netlist as placement starts: scan flops in, no placement buffers yet.
+# Measured on the partition's netlist as placement starts: scan flops in, no placement buffers yet. An ECO has
+# no start of its own, so FLOW_CHECK_START names the frozen design's.
 if {$level eq "xeng_part"} {
+  set start_path $run_dir/2_2_scan.odb
+  if {[info exists ::env(FLOW_CHECK_START)]} {
+    set start_path $::env(FLOW_CHECK_START)
+  }
   set start_db [odb::dbDatabase_create]
-  odb::read_db $start_db $run_dir/2_2_scan.odb
+  odb::read_db $start_db $start_path
   set start_block [[$start_db getChip] getBlock]
   set used 0.0
   foreach inst [$start_block getInsts] {
@@ -170,6 +175,47 @@ foreach inst [$block getInsts] {
     "$row_hits rows and $cell_hits $judged within $below um below, $above um above and $halo_target um beside it"
 }
 
+# FROZEN MACROS
+# An ECO must leave every macro, the placed partitions included, as the frozen database that FLOW_CHECK_FROZEN
+# names has it: the same master, origin, orientation and placement status.
+proc macro_place {inst} {
+  lassign [$inst getOrigin] x y
+  return [format "%s at (%.3f, %.3f) %s %s" [[$inst getMaster] getName] [expr {$x / 1e3}] [expr {$y / 1e3}] \
+    [$inst getOrient] [$inst getPlacementStatus]]
+}
+
+if {[info exists ::env(FLOW_CHECK_FROZEN)]} {
+  set frozen_path $::env(FLOW_CHECK_FROZEN)
+  set frozen_db [odb::dbDatabase_create]
+  odb::read_db $frozen_db $frozen_path
+  set frozen_macros [dict create]
+  foreach inst [[[$frozen_db getChip] getBlock] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set frozen_macros [$inst getName] [macro_place $inst]
+    }
+  }
+  set frozen_count [dict size $frozen_macros]
+  set kept 0
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {![dict exists $frozen_macros $name]} {
+      lappend added $name
+      continue
+    }
+    set place [macro_place $inst]
+    set frozen_place [dict get $frozen_macros $name]
+    dict unset frozen_macros $name
+    incr kept [expr {$place eq $frozen_place}]
+    verdict [expr {$place eq $frozen_place}] macro/$name/frozen "$place, frozen $frozen_place"
+  }
+  set removed [dict keys $frozen_macros]
+  verdict [expr {$kept > 0 && $kept == $frozen_count && [llength $added] == 0}] macros/frozen \
+    "$kept of $frozen_count macros as in $frozen_path, [llength $added] added [lrange $added 0 3],\
+    [llength $removed] removed [lrange $removed 0 3]"
+}
+
 # DIE
 # The block is a rectangle of 1.6:1, which the top's outline is held to within one percent.
 lassign [microns [$block getDieArea]] die_x1 die_y1 die_x2 die_y2
@@ -237,6 +283,7 @@ verdict [expr {[llength $misplaced] == 0}] pins/sides \
 
 # SCAN CHAINS
 # Each chain is traced from its scan_in port through buffers, scan inputs and flop outputs to a scan_out port.
+set first_stages [lmap inst [synchronizer_first_stages] {$inst getName}]
 set flops_by_clock [dict create]
 foreach clock_name [lsort -unique $chain_clock_target] {
   foreach cell [all_registers -clock [get_clocks $clock_name] -cells] {
@@ -308,20 +355,15 @@ for {set chain 0} {$chain < [llength $chain_clock_target]} {incr chain} {
   set tail [expr {$last eq "" ? "" : [$last getName]}]
   verdict [expr {$end eq "scan_out\[$chain\]" && $length > 0}] scan/chain$chain/ends "$length flops from scan_in\[$chain\] to $end"
   verdict [expr {$clocks eq $clock_name}] scan/chain$chain/clock "flops on [join $clocks {, }]"
-  verdict [expr {![string match {*sync*stage1*} $tail]}] scan/chain$chain/tail "last flop $tail"
+  verdict [expr {$tail ni $first_stages}] scan/chain$chain/tail "last flop $tail"
 }
 verdict [expr {$chained == $scan_flops}] scan/coverage "$chained of $scan_flops scan flops on the chains"
 
 # A synchronizer's first stage feeds its second stage alone, on both the data and the scan input, and no scan
-# output, directly or through buffers. First stages are found by name: every synchronizer instance's name holds
-# "sync".
+# output, directly or through buffers.
 set stray {}
-set first_stages 0
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} continue
-  if {![string match {*sync*stage1*} [$inst getName]]} continue
-  incr first_stages
-  set net [[$inst findITerm Q] getNet]
+foreach name $first_stages {
+  set net [[[$block findInst $name] findITerm Q] getNet]
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -334,11 +376,32 @@ foreach inst [$block getInsts] {
     }
   }
   if {[llength [lsort -unique $loads]] != 1} {
-    lappend stray [$inst getName]
+    lappend stray $name
   }
 }
-verdict [expr {$first_stages > 0 && [llength $stray] == 0}] scan/synchronizers \
-  "[llength $stray] of $first_stages first stages feed more than their second stage [lrange $stray 0 3]"
+verdict [expr {[llength $first_stages] > 0 && [llength $stray] == 0}] scan/synchronizers \
+  "[llength $stray] of [llength $first_stages] first stages feed more than their second stage [lrange $stray 0 3]"
+
+# The top's netlist keeps its modules, so there every synchronizer wrapper must hold exactly one of the first
+# stages found above. The partition's netlist is flat and has no wrappers to count.
+if {$level eq "xeng_top"} {
+  set wrappers 0
+  set odd {}
+  foreach module [$block getModules] {
+    if {![string match {xeng_sync$*} [$module getName]]} continue
+    incr wrappers
+    set held 0
+    foreach inst [$module getInsts] {
+      incr held [expr {[$inst getName] in $first_stages}]
+    }
+    if {$held != 1} {
+      lappend odd "[$module getName] ($held)"
+    }
+  }
+  verdict [expr {$wrappers > 0 && [llength $odd] == 0 && $wrappers == [llength $first_stages]}] scan/wrappers \
+    "$wrappers synchronizer wrappers, [llength $first_stages] first stages,\
+    [llength $odd] wrappers without exactly one [lrange $odd 0 3]"
+}
 
 puts "check_floorplan: $passed passed, $failed failed"
 if {$failed} {

@@ -1,9 +1,12 @@
 source flow/load.tcl
 
 # FINAL DATABASE
-# The routed database is written out whole before extraction, as the hand-off views read it.
+# The routed database is written out whole before extraction, as the hand-off views read it. The constraints
+# are read only once the parasitics are in, because the port budgets count from the mean clock arrival that the
+# SDC measures as it is read. Read before the SPEF, they put the partition's setup at 0.132 ns against
+# sign-off's 0.152.
 set ::clock_tree_built 1
-open_stage $::env(FLOW_FINAL_FROM)
+read_db $run_dir/$::env(FLOW_FINAL_FROM).odb
 
 # NAMES
 # insert_buffer gave some clock nets the names of their buffers, which Verilog readers refuse. Those nets are
@@ -24,13 +27,11 @@ write_verilog $run_dir/6_final.v
 write_verilog -include_pwr_gnd $run_dir/6_final_pg.v
 
 # EXTRACTION
-# The kit gives one set of extraction rules, so every corner reads the same SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $run_dir/6_final.spef
-foreach corner $corners {
-  read_spef -corner $corner $run_dir/6_final.spef
-}
+read_corner_spefs $run_dir/6_final.spef
+read_constraints
 
 # REPORTS
 report_design_area

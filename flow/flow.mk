@@ -44,13 +44,13 @@ PART_DIR := $(FLOW_BUILD)/xeng_part/$(FLOW_VARIANT)
 PART_SYNTH := $(PART_DIR)/synth.$(call stage_hash,$(FLOW_VARIANT),$(XENG_PART_FILES) $(XENG_ROOT)/constraints/xeng_part.sdc $(XENG_ROOT)/flow/xeng_part/config.mk)
 PART_FLOORPLAN := $(PART_DIR)/floorplan.$(call stage_hash,$(PART_SYNTH),$(addprefix $(XENG_ROOT)/flow/,load.tcl xeng_part/settings.tcl xeng_part/floorplan.tcl))
 PART_SCAN := $(PART_DIR)/scan.$(call stage_hash,$(PART_FLOORPLAN),$(XENG_ROOT)/flow/scan_replace.tcl)
-PART_PDN := $(PART_DIR)/pdn.$(call stage_hash,$(PART_SCAN),$(XENG_ROOT)/flow/xeng_part/pdn.tcl)
+PART_PDN := $(PART_DIR)/pdn.$(call stage_hash,$(PART_SCAN),$(addprefix $(XENG_ROOT)/flow/,grid.tcl xeng_part/pdn.tcl))
 PART_GPL := $(PART_DIR)/gpl.$(call stage_hash,$(PART_PDN),$(addprefix $(XENG_ROOT)/flow/,global_place.tcl scan_stitch.tcl))
 PART_DPL := $(PART_DIR)/dpl.$(call stage_hash,$(PART_GPL),$(XENG_ROOT)/flow/detail_place.tcl)
-PART_CTS := $(PART_DIR)/cts.$(call stage_hash,$(PART_DPL),$(addprefix $(XENG_ROOT)/flow/xeng_part/,cts.tcl cts_repair.tcl))
-PART_GRT := $(PART_DIR)/grt.$(call stage_hash,$(PART_CTS),$(XENG_ROOT)/flow/xeng_part/route.tcl)
-PART_ROUTE := $(PART_DIR)/route.$(call stage_hash,$(PART_GRT),$(XENG_ROOT)/flow/xeng_part/route.tcl)
-PART_ECO := $(PART_DIR)/eco.$(call stage_hash,$(PART_ROUTE),$(XENG_ROOT)/flow/eco.tcl)
+PART_CTS := $(PART_DIR)/cts.$(call stage_hash,$(PART_DPL),$(addprefix $(XENG_ROOT)/flow/,tree.tcl xeng_part/cts.tcl cts_repair.tcl))
+PART_GRT := $(PART_DIR)/grt.$(call stage_hash,$(PART_CTS),$(addprefix $(XENG_ROOT)/flow/,route_steps.tcl xeng_part/route.tcl))
+PART_ROUTE := $(PART_DIR)/route.$(call stage_hash,$(PART_GRT),$(addprefix $(XENG_ROOT)/flow/,route_steps.tcl xeng_part/route.tcl))
+PART_ECO := $(PART_DIR)/eco.$(call stage_hash,$(PART_ROUTE),$(addprefix $(XENG_ROOT)/flow/,route_steps.tcl eco.tcl))
 PART_FINAL := $(PART_DIR)/final.$(call stage_hash,$(PART_ECO),$(XENG_ROOT)/flow/final.tcl)
 PART_GDS := $(PART_DIR)/gds.$(call stage_hash,$(PART_FINAL),$(XENG_ROOT)/flow/stream.sh)
 PART_ABSTRACT := $(PART_DIR)/abstract.$(call stage_hash,$(PART_FINAL),$(XENG_ROOT)/flow/abstract.tcl)
@@ -112,7 +112,7 @@ $(PART_ABSTRACT): $(PART_FINAL)
 $(PART_CTS): $(PART_DPL)
 	rm -f $(PART_DIR)/cts.*
 	$(call stage,xeng_part,flow/xeng_part/cts.tcl,4_1_cts_tree)
-	$(call stage,xeng_part,flow/xeng_part/cts_repair.tcl,4_1_cts)
+	$(call stage,xeng_part,flow/cts_repair.tcl,4_1_cts)
 	touch $@
 
 # One script serves both routing stages, which FLOW_ROUTE picks.
@@ -155,13 +155,13 @@ TOP_SYNTH := $(TOP_DIR)/synth.$(call stage_hash,$(FLOW_VARIANT),$(XENG_TOP_FILES
 # timing read the partition's final views.
 TOP_FLOORPLAN := $(TOP_DIR)/floorplan.$(call stage_hash,$(TOP_SYNTH) $(PART_ROUTE),$(addprefix $(XENG_ROOT)/flow/,load.tcl xeng_top/settings.tcl xeng_top/floorplan.tcl))
 TOP_SCAN := $(TOP_DIR)/scan.$(call stage_hash,$(TOP_FLOORPLAN),$(XENG_ROOT)/flow/scan_replace.tcl)
-TOP_PDN := $(TOP_DIR)/pdn.$(call stage_hash,$(TOP_SCAN),$(XENG_ROOT)/flow/xeng_top/pdn.tcl)
+TOP_PDN := $(TOP_DIR)/pdn.$(call stage_hash,$(TOP_SCAN),$(addprefix $(XENG_ROOT)/flow/,grid.tcl xeng_top/pdn.tcl))
 TOP_GPL := $(TOP_DIR)/gpl.$(call stage_hash,$(TOP_PDN),$(addprefix $(XENG_ROOT)/flow/,global_place.tcl scan_stitch.tcl))
 TOP_DPL := $(TOP_DIR)/dpl.$(call stage_hash,$(TOP_GPL),$(XENG_ROOT)/flow/detail_place.tcl)
-TOP_CTS := $(TOP_DIR)/cts.$(call stage_hash,$(TOP_DPL),$(XENG_ROOT)/flow/xeng_top/cts.tcl $(XENG_ROOT)/flow/xeng_part/cts_repair.tcl)
-TOP_GRT := $(TOP_DIR)/grt.$(call stage_hash,$(TOP_CTS),$(XENG_ROOT)/flow/xeng_top/route.tcl)
-TOP_ROUTE := $(TOP_DIR)/route.$(call stage_hash,$(TOP_GRT),$(XENG_ROOT)/flow/xeng_top/route.tcl)
-TOP_ECO := $(TOP_DIR)/eco.$(call stage_hash,$(TOP_ROUTE),$(XENG_ROOT)/flow/xeng_top/eco.tcl)
+TOP_CTS := $(TOP_DIR)/cts.$(call stage_hash,$(TOP_DPL),$(addprefix $(XENG_ROOT)/flow/,tree.tcl xeng_top/cts.tcl cts_repair.tcl))
+TOP_GRT := $(TOP_DIR)/grt.$(call stage_hash,$(TOP_CTS),$(addprefix $(XENG_ROOT)/flow/,route_steps.tcl xeng_top/route.tcl))
+TOP_ROUTE := $(TOP_DIR)/route.$(call stage_hash,$(TOP_GRT),$(addprefix $(XENG_ROOT)/flow/,route_steps.tcl xeng_top/route.tcl))
+TOP_ECO := $(TOP_DIR)/eco.$(call stage_hash,$(TOP_ROUTE),$(addprefix $(XENG_ROOT)/flow/,route_steps.tcl xeng_top/eco.tcl))
 TOP_FINAL := $(TOP_DIR)/final.$(call stage_hash,$(TOP_ECO),$(XENG_ROOT)/flow/final.tcl)
 TOP_ABSTRACT := $(TOP_DIR)/abstract.$(call stage_hash,$(TOP_FINAL),$(XENG_ROOT)/flow/abstract.tcl)
 TOP_GDS := $(TOP_DIR)/gds.$(call stage_hash,$(TOP_FINAL) $(PART_GDS),$(XENG_ROOT)/flow/stream.sh)
@@ -211,11 +211,11 @@ $(TOP_DPL): $(TOP_GPL)
 	$(call stage,xeng_top,flow/detail_place.tcl,3_2_detail_place)
 	touch $@
 
-# The partition's repair step after the tree serves the top as well.
+# The tree is built in one session and timed and repaired in a second, as at the partition.
 $(TOP_CTS): $(TOP_DPL)
 	rm -f $(TOP_DIR)/cts.*
 	$(call stage,xeng_top,flow/xeng_top/cts.tcl,4_1_cts_tree)
-	$(call stage,xeng_top,flow/xeng_part/cts_repair.tcl,4_1_cts)
+	$(call stage,xeng_top,flow/cts_repair.tcl,4_1_cts)
 	touch $@
 
 $(TOP_GRT): $(TOP_CTS)
@@ -295,21 +295,35 @@ pictures-final: $(TOP_FINAL)
 	$(call picture,xeng_top,$(TOP_PICTURE_LEFS),700,6_final,routed)
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, Liberty for each corner, netlist, SPEF and the constraints of each mode, for both levels.
-.PHONY: views
+# GDS, abstract LEF, Liberty for each corner, netlist, SPEF for each corner and the constraints of each mode, for
+# both levels, frozen (build/views/LEVEL) and after the kit update's ECO (build/views/kit_update/LEVEL). The SPEF
+# of each corner is the nominal extraction with its capacitance unit scaled as sign-off times the corner, and
+# with | as its divider, since the flat netlists' instance names hold /.
+.PHONY: views views-frozen views-kit
 VIEW_DIR := $(XENG_ROOT)/build/views
-view = mkdir -p $(VIEW_DIR)/$(1) && \
-  cp $(FLOW_BUILD)/$(1)/$(FLOW_VARIANT)/6_final.gds $(VIEW_DIR)/$(1)/$(1).gds && \
-  cp $(FLOW_BUILD)/$(1)/$(FLOW_VARIANT)/$(1).lef $(VIEW_DIR)/$(1)/$(1).lef && \
-  for corner in slow typ fast; do cp $(FLOW_BUILD)/$(1)/$(FLOW_VARIANT)/$(1)_$$corner.lib $(VIEW_DIR)/$(1)/; done && \
-  cp $(FLOW_BUILD)/$(1)/$(FLOW_VARIANT)/6_final.v $(VIEW_DIR)/$(1)/$(1).v && \
-  cp $(FLOW_BUILD)/$(1)/$(FLOW_VARIANT)/6_final.spef $(VIEW_DIR)/$(1)/$(1).spef && \
+# view: level, result folder, view folder, folder of the partition's views
+view = rm -rf $(3) && mkdir -p $(3) && \
+  cp $(2)/6_final.gds $(3)/$(1).gds && \
+  cp $(2)/$(1).lef $(3)/$(1).lef && \
+  for corner in slow typ fast; do cp $(2)/$(1)_$$corner.lib $(3)/; done && \
+  cp $(2)/6_final.v $(3)/$(1).v && \
+  sed '1,20s/^\*DIVIDER \/$$/*DIVIDER |/' $(2)/6_final.spef > $(3)/$(1)_typ.spef && \
+  for corner in slow fast; do sed '1,20s/^\*DIVIDER \/$$/*DIVIDER |/' $(2)/6_final_$$corner.spef > $(3)/$(1)_$$corner.spef; done && \
   for mode in func shift; do \
-    $(call stage,$(1),flow/write_sdc.tcl,6_sdc_$$mode,SIGNOFF_MODE=$$mode FLOW_VIEW_DIR=$(VIEW_DIR)/$(1)); \
+    cd $(XENG_ROOT) && FLOW_LEVEL=$(1) FLOW_RUN_DIR=$(2) FLOW_THREADS=$(FLOW_THREADS) FLOW_BLOCK_DIR=$(4) \
+      FLOW_SYNTH_DIR=$(FLOW_BUILD)/results/ihp-sg13g2/$(1)/$(FLOW_VARIANT) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) \
+      SIGNOFF_MODE=$$mode FLOW_VIEW_DIR=$(3) openroad -no_init -threads $(FLOW_THREADS) -exit flow/write_sdc.tcl \
+      > $(2)/6_sdc_$$mode.log 2>&1 || { tail -n 30 $(2)/6_sdc_$$mode.log; exit 1; }; \
   done
 
-views: $(PART_GDS) $(PART_ABSTRACT) $(TOP_GDS) $(TOP_ABSTRACT)
-	rm -rf $(VIEW_DIR)
-	$(call view,xeng_part)
-	$(call view,xeng_top)
-	ls -l $(VIEW_DIR)/*
+views: views-frozen views-kit
+
+views-frozen: $(PART_GDS) $(PART_ABSTRACT) $(TOP_GDS) $(TOP_ABSTRACT)
+	$(call view,xeng_part,$(PART_DIR),$(VIEW_DIR)/xeng_part,$(PART_DIR))
+	$(call view,xeng_top,$(TOP_DIR),$(VIEW_DIR)/xeng_top,$(PART_DIR))
+	ls -l $(VIEW_DIR)/xeng_part $(VIEW_DIR)/xeng_top
+
+views-kit: kit-eco-part kit-eco-top
+	$(call view,xeng_part,$(KIT_PART_DIR),$(VIEW_DIR)/kit_update/xeng_part,$(KIT_PART_DIR))
+	$(call view,xeng_top,$(KIT_TOP_DIR),$(VIEW_DIR)/kit_update/xeng_top,$(KIT_PART_DIR))
+	ls -l $(VIEW_DIR)/kit_update/*

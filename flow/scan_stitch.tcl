@@ -24,9 +24,7 @@ proc sort_by_location {insts axis {order -increasing}} {
 
 # Synchronizer pairs: the flop on each first stage's output follows it.
 set second_stage [dict create]
-foreach flop [$block getInsts] {
-  if {![string match sg13g2_sdfrbp_* [[$flop getMaster] getName]]} continue
-  if {![string match {*u_sync*stage1*} [$flop getName]]} continue
+foreach flop [synchronizer_first_stages] {
   set loads {}
   foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
@@ -40,6 +38,7 @@ foreach flop [$block getInsts] {
   dict set second_stage [$flop getName] $next
 }
 set followers [lmap next [dict values $second_stage] {$next getName}]
+puts "scan: [dict size $second_stage] synchronizer first stages"
 
 set chain 0
 foreach clock_name [lsort -unique $chain_clocks] {

@@ -33,8 +33,8 @@ module xeng_apb #(
   localparam logic [2:0] INTEGRATION = 3'd7;
 
   // CROSSINGS FROM CLK
-  // Synchronizer instances are named u_sync*: the scan stitching finds each first stage by that name and keeps
-  // it ahead of its second stage on a chain, never at a chain's end.
+  // Synchronizer instances are named u_sync*. The scan stitching keeps each first stage ahead of its second
+  // stage on a chain, never at a chain's end.
 
   logic        acknowledge_seen;
   logic        loaded_seen;

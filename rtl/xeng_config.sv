@@ -19,7 +19,7 @@ module xeng_config (
 );
 
   // CROSSINGS FROM PCLK
-  // Synchronizer instances are named u_sync*, which the scan stitching reads (see the APB block).
+  // Synchronizer instances are named u_sync*, as in the APB block.
 
   logic request_seen;
   logic apb_released;

@@ -18,7 +18,7 @@ xeng_part,power_mw,53.5261
 xeng_part,setup_slack_ns,0.151577
 xeng_part,synth_cells,32700
 xeng_part,timed_endpoints,16719
-xeng_part,wire_length_um,1.6963e+06
+xeng_part,wire_length_um,1.5754e+06
 xeng_top,bench_idle_end_ns,280213
 xeng_top,bench_idle_start_ns,246173
 xeng_top,bench_lanes,6

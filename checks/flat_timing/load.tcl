@@ -11,25 +11,37 @@ proc capture {script} {
 }
 
 # LIBRARIES
-# One corner per session. A partition is linked from its netlist, so its own timing view is never read.
+# One corner per session. A partition is linked from its netlist, so its own timing view is never read. The
+# cells' Liberty is the platform's unless FLAT_CELL_LIB_DIR names other views, such as those of the kit update.
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set cell_dir $platform_dir/lib
+if {[info exists ::env(FLAT_CELL_LIB_DIR)] && $::env(FLAT_CELL_LIB_DIR) ne ""} {
+  set cell_dir $::env(FLAT_CELL_LIB_DIR)
+}
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set cell_libs [dict create \
   slow sg13g2_stdcell_slow_1p08V_125C typ sg13g2_stdcell_typ_1p20V_25C fast sg13g2_stdcell_fast_1p32V_m40C]
 set sram_libs [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C]
 set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
-read_liberty $platform_dir/lib/[dict get $cell_libs $corner].lib
+read_liberty $cell_dir/[dict get $cell_libs $corner].lib
 foreach master $sram_masters {
   read_liberty $sram_dir/lib/${master}_[dict get $sram_libs $corner].lib
 }
 
 # NETLISTS
+# A cell missing from the Liberty, such as a banned cell against the kit update's views, would be linked as a
+# black box with its paths untimed, so it stops the session.
 foreach netlist $::env(FLAT_NETLISTS) {
   read_verilog $netlist
 }
-link_design $::env(FLAT_DESIGN)
+set link_messages [capture {link_design $::env(FLAT_DESIGN)}]
+puts -nonewline $link_messages
+set missing [lsort -unique [regexp -all -line -inline {module \S+ not found} $link_messages]]
+if {[llength $missing]} {
+  error "cells without Liberty, linked as black boxes: [join [lmap line $missing {lindex $line 1}] {, }]"
+}
 
 # PARASITICS
 # The top's SPEF stops at the partition pins, and each placed partition takes the partition's own SPEF under

@@ -7,7 +7,20 @@ script=$2
 verdict=$3
 
 # INPUTS
-for file in $FLAT_NETLISTS $FLAT_SPEF $FLAT_BLOCK_SPEF $FLAT_SDC; do
+# The SPEF that a corner reads: the nominal one, or with FLAT_CORNER_SPEF=yes its copy for the slow or fast corner.
+corner_spef() {
+  if [ -n "$1" ] && [ "${FLAT_CORNER_SPEF:-no}" = yes ] && [ "$2" != typ ]; then
+    echo "${1%.spef}_$2.spef"
+  else
+    echo "$1"
+  fi
+}
+spefs=""
+for corner in $FLAT_CORNERS; do
+  spefs+=" $(corner_spef "$FLAT_SPEF" "$corner") $(corner_spef "$FLAT_BLOCK_SPEF" "$corner")"
+done
+spefs=$(printf '%s\n' $spefs | awk '!seen[$0]++' | xargs)
+for file in $FLAT_NETLISTS $spefs $FLAT_SDC; do
   if [ ! -s "$file" ]; then
     echo "FAIL $name: $file is missing or empty"
     exit 1
@@ -17,7 +30,7 @@ if [ -n "$FLAT_BLOCK" ] && [ -n "$FLAT_SPEF" ] && [ -z "$FLAT_BLOCK_SPEF" ]; the
   echo "FAIL $name: no SPEF given for the $FLAT_BLOCK instances"
   exit 1
 fi
-for file in $FLAT_NETLISTS $FLAT_SPEF $FLAT_BLOCK_SPEF; do
+for file in $FLAT_NETLISTS $spefs; do
   echo "$name: $(date -r "$file" '+%F %T') $file"
 done
 echo "$name: $FLAT_SDC, modes $FLAT_MODES, corners $FLAT_CORNERS"
@@ -30,6 +43,7 @@ run_session() {
   mkdir -p "$dir"
   local start=$SECONDS
   FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_REPORT_DIR=$dir \
+    FLAT_SPEF=$(corner_spef "$FLAT_SPEF" "$2") FLAT_BLOCK_SPEF=$(corner_spef "$FLAT_BLOCK_SPEF" "$2") \
     timeout "$FLAT_TIMEOUT" sta -no_init -no_splash -threads 1 -exit "$script" > "$dir/session.log" 2>&1
   echo $? > "$dir/status"
   echo "$name: $1 $2 session ended with status $(cat "$dir/status") after $((SECONDS - start)) s, log $dir/session.log"

@@ -2,13 +2,14 @@
 # Usage: idle_power.sh WORK_DIR [LOAD_SAIF IDLE_SAIF]
 # With two activity files only the power analysis and the verdict run, on those files. Inputs come from the
 # environment: IDLE_POWER_TOP_NETLIST, IDLE_POWER_PART_NETLIST, IDLE_POWER_TOP_SPEF, IDLE_POWER_PART_SPEF
-# (either may be empty), IDLE_POWER_LIMIT and IDLE_POWER_LEAST_ANNOTATED (fractions).
+# (either may be empty), IDLE_POWER_LIMIT and IDLE_POWER_LEAST_ANNOTATED (fractions), and IDLE_POWER_CELL_LIB,
+# the cells' typical Liberty, which is the platform's unless given.
 set -u
 
 work=$1
 here=$(cd "$(dirname "$0")" && pwd)
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-cell_lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+cell_lib=${IDLE_POWER_CELL_LIB:-$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib}
 scope=idle_power_tb/bench/dut
 limit=${IDLE_POWER_LIMIT:-0.15}
 least_annotated=${IDLE_POWER_LEAST_ANNOTATED:-0.99}
@@ -27,6 +28,7 @@ figure() {
 
 [ -f "$top_netlist" ] || fail "no top netlist '$top_netlist'"
 [ -f "$part_netlist" ] || fail "no partition netlist '$part_netlist'"
+[ -f "$cell_lib" ] || fail "no cell Liberty '$cell_lib'"
 for spef in "${IDLE_POWER_TOP_SPEF:-}" "${IDLE_POWER_PART_SPEF:-}"; do
   [ -z "$spef" ] || [ -f "$spef" ] || fail "no SPEF '$spef'"
 done
@@ -113,7 +115,7 @@ problems=""
 # Both windows are analysed at once, each in its own session.
 start=$SECONDS
 for window in load idle; do
-  IDLE_POWER_PART_NETLIST=$part_netlist IDLE_POWER_TOP_NETLIST=$top_netlist \
+  IDLE_POWER_PART_NETLIST=$part_netlist IDLE_POWER_TOP_NETLIST=$top_netlist IDLE_POWER_CELL_LIB=$cell_lib \
     IDLE_POWER_TOP_SPEF=${IDLE_POWER_TOP_SPEF:-} IDLE_POWER_PART_SPEF=${IDLE_POWER_PART_SPEF:-} \
     IDLE_POWER_SCOPE=$scope IDLE_POWER_ACTIVITY=$work/$window.saif IDLE_POWER_PIN_ACTIVITY=$work/$window.pins \
     IDLE_POWER_REPORTS=$work/$window \

@@ -1,7 +1,6 @@
 # LIBRARIES
-set cell_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-read_liberty $cell_dir/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $::env(IDLE_POWER_CELL_LIB)
 foreach master {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
   read_liberty $sram_dir/${master}_typ_1p20V_25C.lib
 }

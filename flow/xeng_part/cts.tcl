@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/tree.tcl
 open_stage 3_2_detail_place
 
 # CLOCK WIRES
@@ -38,32 +39,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
 repair_clock_nets -max_wire_length 900
 
 # FANOUT
-# Where the tree builder leaves out a level, one buffer drives 16 others. Each such net is split between
-# buffers of eight loads each, grouped from west to east, which adds one level to every path through it.
-set splits 0
-foreach driver [get_pins -of_objects [get_cells clkbuf_*] -filter "direction == output"] {
-  set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
-  if {[llength $loads] <= 8} {
-    continue
-  }
-  set placed {}
-  foreach pin $loads {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    lappend placed [list $x $y $pin]
-  }
-  set placed [lsort -integer -index 0 $placed]
-  for {set first 0} {$first < [llength $placed]} {incr first 8} {
-    set group [lrange $placed $first [expr {$first + 7}]]
-    set xs [lmap load $group {lindex $load 0}]
-    set ys [lmap load $group {lindex $load 1}]
-    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2e3}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2e3}]
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap load $group {lindex $load 2}] -location [list $x $y] \
-      -buffer_name clock_split -net_name clock_split
-    incr splits
-  }
-}
-puts "cts: $splits buffers added under clock buffers of more than eight loads"
+puts "cts: [split_clock_fanout] buffers added under clock buffers of more than eight loads"
 
 # SRAM CLOCK BRANCH
 # A buf_16 beside the gate drives a buf_16 under each macro's clock pins, with a repeater on any run longer than
@@ -75,12 +51,6 @@ foreach iterm $sram_pins {
 set macro_pins [dict create]
 foreach iterm $sram_pins {
   dict lappend macro_pins [[$iterm getInst] getName] $iterm
-}
-
-# insert_buffer numbers the names that it is given, so each new buffer is found as the driver of its loads.
-proc driver_of {pin} {
-  set iterm [[ord::get_db_block] findITerm $pin]
-  return [[[[$iterm getNet] getFirstOutput] getInst] getName]
 }
 
 set repeater_distance 1000.0

@@ -1,20 +1,5 @@
 source flow/load.tcl
-
-# NETLIST
-read_lef $platform_dir/lef/sg13g2_tech.lef
-read_lef $platform_dir/lef/sg13g2_stdcell.lef
-foreach master $sram_masters {
-  read_lef $sram_dir/lef/$master.lef
-}
-read_verilog $::env(FLOW_SYNTH_DIR)/1_2_yosys.v
-link_design $level
-read_constraints
-source $platform_dir/setRC.tcl
-
-# ABC's buffers go, since placement-aware repair buffers better.
-remove_buffers
-repair_tie_fanout -separation 5 [lindex [get_lib_pins */sg13g2_tielo/L_LO] 0]
-repair_tie_fanout -separation 5 [lindex [get_lib_pins */sg13g2_tiehi/L_HI] 0]
+open_netlist
 
 # MEASURED AREA
 # Every flop is counted as the scan flop that replaces it in the next stage.

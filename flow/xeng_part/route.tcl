@@ -1,8 +1,8 @@
 source flow/load.tcl
+source flow/route_steps.tcl
 
 # FLOW_ROUTE picks the step: global routing with antenna repair, or detailed routing.
 set step $::env(FLOW_ROUTE)
-set top_layer [lindex [split $signal_layers -] 1]
 set ::clock_tree_built 1
 if {$step eq "global"} {
   open_stage 4_1_cts
@@ -14,14 +14,17 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1 sg13g2_inv_1}
 
 # ROUTING LAYERS
-# The clock tree was built with Metal4's wire model, so clock nets keep to Metal4 and Metal5. Metal2 and Metal3
-# carry most pin access and keep more in reserve.
-set_routing_layers -signal $signal_layers -clock Metal4-$top_layer
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+# The clock tree was built with Metal4's wire model, so clock nets keep to Metal4 and Metal5.
+set_routing_rules Metal4
 
 if {$step eq "global"} {
+  # SRAM INPUTS
+  # Inputs whose nets span more than 60 um get a diode, and tied inputs a tie cell, in the row under the pin.
+  protect_sram_inputs 60.0 20.0
+  global_connect
+  detailed_placement
+  check_placement -verbose
+
   # GLOBAL ROUTE
   # Congestion is allowed here so that the map is written and read, and the stage fails on overflow below.
   utl::teeStringBegin
@@ -65,25 +68,6 @@ if {$step eq "global"} {
     utl::error FLW 104 "global routing overflows, see $run_dir/5_1_congestion.rpt"
   }
 } else {
-  # FILL
-  # Filler goes in before detailed routing, which then routes around it. The kit's decap cells are left out.
-  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-
-  # DETAILED ROUTE
-  detailed_route -output_drc $run_dir/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
-
-  # ANTENNAS
-  # Routed wires run longer than their guides, and left two nets just over the ratio of 200 after the repair at
-  # global routing. The filler comes out while diodes go in, and the router then mends the nets it touched.
-  if {[check_antennas]} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 5
-    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    detailed_route -output_drc $run_dir/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
-  }
-  check_antennas -report_file $run_dir/5_2_antennas.rpt
-
+  route_detail 5_2_route {} {}
   write_db $run_dir/5_2_route.odb
 }

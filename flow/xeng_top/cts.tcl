@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/tree.tcl
 open_stage 3_2_detail_place
 
 # CLOCK WIRES
@@ -99,42 +100,169 @@ puts "cts: [llength $partition_pins] partition clock pins and [llength [concat {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
   -distance_between_buffers 600 -repair_clock_nets
+
+# CLOCK LEAVES
+# The tree builder clusters sinks only on nets of more than 200 of them, and its H-tree splits them into halves
+# of equal count. Registers that stand apart from the rest (the reset synchronizers and the APB slave beside the
+# clock pins, the spine's capture registers in the SRAM channels, its hold-return registers beside the partition
+# pins) were left on leaf buffers up to 880 um away. A leaf buffer whose registers lie close together therefore
+# moves among them. A register still further than leaf_reach from its buffer then takes the nearest leaf net of
+# the same clock that has room, or else a new buf_16 beside it, fed from the net that feeds its old buffer so that
+# its depth in the tree stays the same.
+set leaf_reach 150.0
+proc clock_source {net} {
+  global clock_buffers
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [[[$driver getInst] getMaster] getName] in $clock_buffers} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+proc load_count {net} {
+  return [expr {[llength [$net getITerms]] - 1}]
+}
+
+# A buffer left without loads goes, with the tree builder's dummy loads on its net, and so on up the tree.
+proc remove_unloaded {inst} {
+  global clock_buffers
+  set block [ord::get_db_block]
+  while {[[$inst getMaster] getName] in $clock_buffers} {
+    set output [[$inst findITerm X] getNet]
+    set dummies {}
+    foreach iterm [$output getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $inst} {
+        continue
+      }
+      if {![string match clkload* [$load getName]]} {
+        return
+      }
+      lappend dummies $load
+    }
+    foreach load $dummies {
+      odb::dbInst_destroy $load
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    if {[set driver [$input getFirstOutput]] eq "NULL"} {
+      return
+    }
+    set inst [$driver getInst]
+  }
+}
+
+# Leaf nets and the clock net that each starts from
+set leaves [dict create]
+set clock_pins {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL" ||
+      [[[$driver getInst] getMaster] getName] ni $clock_buffers} {
+    continue
+  }
+  if {![dict exists $leaves [$net getName]]} {
+    dict set leaves [$net getName] [clock_source $net]
+  }
+  lappend clock_pins $clock_pin
+}
+
+# Leaf buffers to the middle of their registers, with their dummy loads
+set centred 0
+dict for {name source} $leaves {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  set xs {}
+  set ys {}
+  set dummies {}
+  set reach 0.0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    set reach [expr {max($reach, [pin_distance $iterm $driver])}]
+  }
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / 1e3}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1e3}]
+  if {$reach <= $leaf_reach || ($width + $height) / 2 > $leaf_reach} {
+    continue
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  foreach inst [list [$driver getInst] {*}$dummies] {
+    $inst setLocation $x $y
+  }
+  incr centred
+}
+
+# Far registers
+set far {}
+foreach clock_pin $clock_pins {
+  set distance [pin_distance $clock_pin [[$clock_pin getNet] getFirstOutput]]
+  if {$distance > $leaf_reach} {
+    lappend far [list $distance $clock_pin]
+  }
+}
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_16]
+set moved 0
+set added 0
+foreach entry [lsort -real -decreasing -index 0 $far] {
+  set clock_pin [lindex $entry 1]
+  set net [$clock_pin getNet]
+  set source [dict get $leaves [$net getName]]
+  set best NULL
+  set best_distance $leaf_reach
+  dict for {name leaf_source} $leaves {
+    set leaf [$block findNet $name]
+    if {$leaf_source ne $source || $leaf eq "NULL" || $leaf eq $net || [load_count $leaf] >= 8} {
+      continue
+    }
+    set distance [pin_distance $clock_pin [$leaf getFirstOutput]]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set old_buffer [[$net getFirstOutput] getInst]
+  $clock_pin disconnect
+  if {$best eq "NULL"} {
+    set feed [[$old_buffer findITerm A] getNet]
+    if {[load_count $feed] >= 8} {
+      set feed $net
+    }
+    lassign [$clock_pin getAvgXY] found x y
+    set buffer [odb::dbInst_create $block $leaf_master clock_leaf_$added]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set best [odb::dbNet_create $block clock_leaf_wire_$added]
+    $best setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $best
+    dict set leaves [$best getName] $source
+    incr added
+  } else {
+    incr moved
+  }
+  $clock_pin connect $best
+  remove_unloaded $old_buffer
+}
+puts "cts: $centred leaf buffers moved among their registers"
+puts "cts: [llength $far] registers further than $leaf_reach um from their buffer, $moved to other leaves, $added new buffers"
 repair_clock_nets -max_wire_length 900
 
 # FANOUT
-# Where the tree builder leaves out a level, one buffer drives 16 others. Each such net is split between
-# buffers of eight loads each, grouped from west to east.
-set splits 0
-foreach driver [get_pins -of_objects [get_cells clkbuf_*] -filter "direction == output"] {
-  set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
-  if {[llength $loads] <= 8} {
-    continue
-  }
-  set placed {}
-  foreach pin $loads {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    lappend placed [list $x $y $pin]
-  }
-  set placed [lsort -integer -index 0 $placed]
-  for {set first 0} {$first < [llength $placed]} {incr first 8} {
-    set group [lrange $placed $first [expr {$first + 7}]]
-    set xs [lmap load $group {lindex $load 0}]
-    set ys [lmap load $group {lindex $load 1}]
-    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2e3}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2e3}]
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap load $group {lindex $load 2}] -location [list $x $y] \
-      -buffer_name clock_split -net_name clock_split_wire
-    incr splits
-  }
-}
-puts "cts: $splits buffers added under clock buffers of more than eight loads"
-
-# insert_buffer numbers the names that it is given, so each new buffer is found as the driver of its loads.
-proc driver_of {pin} {
-  set iterm [[ord::get_db_block] findITerm $pin]
-  return [[[[$iterm getNet] getFirstOutput] getInst] getName]
-}
-
+puts "cts: [split_clock_fanout] buffers added under clock buffers of more than eight loads"
 
 # Names in generate blocks hold escaped brackets, which get_pins reads right only one name at a time.
 proc pins {names} {
@@ -401,11 +529,6 @@ foreach gate $gates feed $feeds {
 # the net along that chain whose driver lies nearest to it. Buffering the enables again with repair_design
 # instead added 712 buffers over the whole top, one of which legalization moved by 1.3 mm.
 set buffer_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-proc distance {iterm_a iterm_b} {
-  lassign [$iterm_a getAvgXY] found ax ay
-  lassign [$iterm_b getAvgXY] found bx by
-  return [expr {abs($ax - $bx) + abs($ay - $by)}]
-}
 set moved_enables 0
 foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
   set iterm [[$block findInst [get_full_name $gate]] findITerm GATE]
@@ -413,7 +536,7 @@ foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
   set best $net
   set best_distance Inf
   while {[set output [$net getFirstOutput]] ne "NULL"} {
-    set d [distance $iterm $output]
+    set d [pin_distance $iterm $output]
     if {$d < $best_distance} {
       set best $net
       set best_distance $d
@@ -429,7 +552,7 @@ foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
     $iterm connect $best
     incr moved_enables
     puts [format "cts: %s takes its enable from %s, %.0f um away" [get_full_name $gate] [$best getName] \
-      [expr {$best_distance / 1e3}]]
+      $best_distance]
   }
 }
 puts "cts: $moved_enables gate enables taken nearer their source"

@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/route_steps.tcl
 
 # ECO ON THE ROUTED DATABASE
 # The last hold and slew misses are repaired on OpenRCX parasitics of the routed top. Cells already in place
@@ -6,21 +7,24 @@ source flow/load.tcl
 # takes a session of its own (FLOW_ECO=extract): it reorders the stored wires, which the router then reads as
 # non-orthogonal (DRT-1010) and as thousands of shorts.
 set ::clock_tree_built 1
-open_stage 5_2_route
-set block [ord::get_db_block]
 if {$::env(FLOW_ECO) eq "extract"} {
+  open_stage 5_2_route
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $run_dir/5_3_eco_routed.spef
   exit
 }
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
-set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1 sg13g2_inv_1}
 
 # PARASITICS
-foreach corner $corners {
-  read_spef -corner $corner $run_dir/5_3_eco_routed.spef
-}
+# The constraints follow the parasitics, since the port budgets count from the mean clock arrival that the SDC
+# measures as it is read.
+read_db $run_dir/5_2_route.odb
+set block [ord::get_db_block]
+read_corner_spefs $run_dir/5_3_eco_routed.spef
+read_constraints
+source $platform_dir/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
+set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1 sg13g2_inv_1}
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
@@ -28,11 +32,7 @@ report_tns -min
 report_check_types -max_slew -max_capacitance -violators
 
 # ROUTING LAYERS
-set top_layer [lindex [split $signal_layers -] 1]
-set_routing_layers -signal $signal_layers -clock Metal5-$top_layer
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+set_routing_rules Metal5
 
 set placed [dict create]
 foreach inst [$block getInsts] {
@@ -41,80 +41,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# CLOCK LEAVES
-# The tree builder left a few registers on a clock net whose buffer stands more than 500 um away, and one of
-# them saw 290 ps of clock slew at typical against 150 ps. Each such register moves to the nearest leaf net of
-# the same clock, and both nets are routed again.
-proc pin_distance {iterm_a iterm_b} {
-  lassign [$iterm_a getAvgXY] found ax ay
-  lassign [$iterm_b getAvgXY] found bx by
-  return [expr {(abs($ax - $bx) + abs($ay - $by)) / 1e3}]
-}
-set leaves [dict create]
-foreach net [$block getNets] {
-  if {[regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> root] && [$net getFirstOutput] ne "NULL"} {
-    dict lappend leaves $root $net
-  }
-}
-set clock_nets {}
-foreach inst [$block getInsts] {
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  set net [$clock_pin getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^clknet_.*leaf_(.+)$} [$net getName] -> root] || ![dict exists $leaves $root]} {
-    continue
-  }
-  set distance [pin_distance $clock_pin $driver]
-  if {$distance <= 500.0} {
-    continue
-  }
-  set best $net
-  set best_distance $distance
-  foreach leaf [dict get $leaves $root] {
-    set leaf_distance [pin_distance $clock_pin [$leaf getFirstOutput]]
-    if {$leaf_distance < $best_distance} {
-      set best $leaf
-      set best_distance $leaf_distance
-    }
-  }
-  if {$best ne $net} {
-    $clock_pin disconnect
-    $clock_pin connect $best
-    lappend clock_nets $net $best
-    puts [format "eco: %s from %s (%.0f um) to %s (%.0f um)" [$inst getName] [$net getName] $distance \
-      [$best getName] $best_distance]
-  }
-}
-
 # SRAM INPUT DRIVERS
-# Sign-off's extraction gives more capacitance at the slow corner than OpenRCX's nominal, and read two SRAM
-# address pins 10% over their slew limit at the end of 1.3 mm of wire from a buf_4, where this session read them
-# within it. A buffer of drive 4 or less that drives an SRAM input over more than 400 um is sized up to
-# sg13g2_buf_8, as at the partition.
-set strong [[ord::get_db] findMaster sg13g2_buf_8]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $sram_masters} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || [set driver [$net getFirstOutput]] eq "NULL"} {
-      continue
-    }
-    set driver_inst [$driver getInst]
-    set box [$net getTermBBox]
-    if {[regexp {^sg13g2_buf_[124]$} [[$driver_inst getMaster] getName]] && ([$box dx] + [$box dy]) / 1e3 > 400.0} {
-      puts "eco: [$driver_inst getName] [[$driver_inst getMaster] getName] to sg13g2_buf_8"
-      $driver_inst swapMaster $strong
-    }
-  }
-}
+size_sram_drivers
+size_slow_sram_drivers 0.9 0.5952 0.38
 
 # REPAIR
-# Slew is repaired with a 20% margin, for the same reason, and hold with 50 ps to spare.
+# Slew is repaired with a 20% margin, since repair_design judges new and resized cells' nets on estimates, and
+# hold with 50 ps to spare.
 repair_design -slew_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
@@ -141,38 +74,22 @@ set rerouted {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend rerouted $net
     }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend rerouted [$net getName]
   }
 }
-foreach net $clock_nets {
+set rerouted [lsort -unique $rerouted]
+foreach net $rerouted {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  lappend rerouted [$net getName]
 }
 global_route -end_incremental
-puts "eco: [llength $changed] cells new or resized, [llength [lsort -unique $rerouted]] nets to route again"
+puts "eco: [llength $changed] cells new or resized, [llength $rerouted] nets to route again"
 
 # ROUTING
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-detailed_route -output_drc $run_dir/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 19
-# ANTENNAS
-# Rerouted nets can break the antenna ratio again (three did in the first run of this stage). Diodes go in and
-# the router mends the nets that they touched.
-if {[check_antennas]} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 5
-  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  detailed_route -output_drc $run_dir/5_3_eco_antenna_drc.rpt -drc_report_iter_step 1 -verbose 1 -droute_end_iter 3
-}
-check_antennas -report_file $run_dir/5_3_eco_antennas.rpt
+# Rerouted nets can break the antenna ratio again (three did in the first run of this stage).
+route_detail 5_3_eco {-droute_end_iter 19} {-droute_end_iter 3}
 check_placement -verbose
 write_db $run_dir/5_3_eco.odb

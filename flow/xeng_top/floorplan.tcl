@@ -1,23 +1,5 @@
 source flow/load.tcl
-
-# NETLIST
-read_lef $platform_dir/lef/sg13g2_tech.lef
-read_lef $platform_dir/lef/sg13g2_stdcell.lef
-foreach master $sram_masters {
-  read_lef $sram_dir/lef/$master.lef
-}
-foreach block $hard_blocks {
-  read_lef $::env(FLOW_BLOCK_DIR)/$block.lef
-}
-read_verilog $::env(FLOW_SYNTH_DIR)/1_2_yosys.v
-link_design $level
-read_constraints
-source $platform_dir/setRC.tcl
-
-# ABC's buffers go, since placement-aware repair buffers better.
-remove_buffers
-repair_tie_fanout -separation 5 [lindex [get_lib_pins */sg13g2_tielo/L_LO] 0]
-repair_tie_fanout -separation 5 [lindex [get_lib_pins */sg13g2_tiehi/L_HI] 0]
+open_netlist
 
 # OUTLINE
 # The four partitions stack south to north with plain channels between them, between a west strip for the

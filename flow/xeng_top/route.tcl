@@ -1,8 +1,8 @@
 source flow/load.tcl
+source flow/route_steps.tcl
 
 # FLOW_ROUTE picks the step: global routing with antenna repair, or detailed routing.
 set step $::env(FLOW_ROUTE)
-set top_layer [lindex [split $signal_layers -] 1]
 set ::clock_tree_built 1
 if {$step eq "global"} {
   open_stage 4_1_cts
@@ -14,12 +14,8 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1 sg13g2_inv_1}
 
 # ROUTING LAYERS
-# Clock nets keep to Metal5 and TopMetal1, so their north-south runs are on TopMetal1. Metal2 and Metal3 carry
-# most pin access and keep more in reserve.
-set_routing_layers -signal $signal_layers -clock Metal5-$top_layer
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+# Clock nets keep to Metal5 and TopMetal1, so their north-south runs are on TopMetal1.
+set_routing_rules Metal5
 
 if {$step eq "global"} {
   # CLOCK NET RULES
@@ -37,10 +33,12 @@ if {$step eq "global"} {
   # PARTITION ANTENNAS
   # The partitions' abstracts carry no antenna values, so the router cannot see the gates behind their inputs
   # or the diffusion behind their outputs. A diode goes beside each partition input and beside each gate that
-  # a partition output drives.
+  # a partition output drives. A spine register's scan input on a net into a partition, 325 um from the driver,
+  # read a ratio of 200.5 in the kit's deck where a diode counts only below the gate's metal, so every other
+  # gate on a net into a partition that stands more than 60 um from the driver gets a diode too.
   set block [ord::get_db_block]
-  set diode [[ord::get_db] findMaster sg13g2_antennanp]
   set diodes 0
+  set guarded {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $hard_blocks} {
       continue
@@ -52,6 +50,18 @@ if {$step eq "global"} {
       }
       if {[$iterm isInputSignal]} {
         set targets [list $iterm]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && $net ni $guarded} {
+          lappend guarded $net
+          lassign [$driver getAvgXY] found driver_x driver_y
+          foreach load [$net getITerms] {
+            lassign [$load getAvgXY] found x y
+            if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] &&
+                abs($x - $driver_x) + abs($y - $driver_y) > 60000} {
+              lappend targets $load
+            }
+          }
+        }
       } else {
         set targets {}
         foreach load [$net getITerms] {
@@ -62,15 +72,15 @@ if {$step eq "global"} {
       }
       foreach target $targets {
         lassign [$target getAvgXY] found x y
-        set cell [odb::dbInst_create $block $diode partition_antenna_$diodes]
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-        [$cell findITerm A] connect $net
-        incr diodes
+        incr diodes [place_diode partition_antenna_$diodes $net $x $y]
       }
     }
   }
   puts "route: $diodes diodes beside partition pins and the gates that they drive"
+
+  # SRAM INPUTS
+  # Inputs whose nets span more than 60 um get a diode, and tied inputs a tie cell, in the row beside the pin.
+  protect_sram_inputs 60.0 20.0
   global_connect
   detailed_placement
   check_placement -verbose
@@ -143,31 +153,12 @@ if {$step eq "global"} {
     utl::error FLW 104 "global routing overflows, see $run_dir/5_1_congestion.rpt"
   }
 } else {
-  # FILL
-  # Filler goes in before detailed routing, which then routes around it. The kit's decap cells are left out.
-  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-
   # DETAILED ROUTE
   # With the blanking and input logic in one gap below the tracker and TopMetal1 on its true pitch, few nets
   # cross a macro. The route is held to 20 iterations (0 to 19), so that a route that does not converge ends
   # and its markers reach the sign-off decks; an earlier floorplan, whose crossings over one corner-turn macro
   # left 316 markers after 10 iterations of 7 to 8 minutes each, is described in runs/top_route_signoff.rst.
   # A route after antenna repair gets 3 iterations.
-  detailed_route -output_drc $run_dir/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 19
-
-  # ANTENNAS
-  # Routed wires run longer than their guides, and left two nets just over the ratio of 200 after the repair at
-  # global routing. The filler comes out while diodes go in, and the router then mends the nets it touched.
-  if {[check_antennas]} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 5
-    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    detailed_route -output_drc $run_dir/5_2_route_antenna_drc.rpt -drc_report_iter_step 1 -verbose 1 \
-      -droute_end_iter 3
-  }
-  check_antennas -report_file $run_dir/5_2_antennas.rpt
-
+  route_detail 5_2_route {-droute_end_iter 19} {-droute_end_iter 3}
   write_db $run_dir/5_2_route.odb
 }

@@ -1,0 +1,114 @@
+# KIT UPDATE ECO
+# Each level is closed again on its signed-off database with the updated kit's views, which the target
+# kit-views derives into build/kit_update. Stamps follow flow/flow.mk: a stage runs again only when the contents
+# of what it reads change.
+.PHONY: kit-eco kit-eco-part kit-eco-top
+KIT_DIR := $(XENG_ROOT)/build/kit_update
+KIT_THREADS ?= 4
+KIT_VIEWS_SOURCES := $(wildcard $(XENG_ROOT)/eco/derive_views.py $(XENG_ROOT)/eco/views.mk)
+KIT_SCRIPTS := $(addprefix $(XENG_ROOT)/eco/,kit_load.tcl kit_eco.tcl) $(XENG_ROOT)/flow/route_steps.tcl
+
+# kit_stage: level, script, log name and any further environment
+kit_env = FLOW_LEVEL=$(1) FLOW_RUN_DIR=$(KIT_DIR)/$(1) FLOW_THREADS=$(KIT_THREADS) FLOW_BLOCK_DIR=$(KIT_DIR)/xeng_part \
+  KIT_VIEW_DIR=$(KIT_DIR) KIT_START=$(FLOW_BUILD)/$(1)/$(FLOW_VARIANT)/6_final.odb FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
+kit_stage = cd $(XENG_ROOT) && $(4) $(call kit_env,$(1)) \
+  openroad -no_init -threads $(KIT_THREADS) -exit $(2) > $(KIT_DIR)/$(1)/$(3).log 2>&1 \
+  || { tail -n 30 $(KIT_DIR)/$(1)/$(3).log; exit 1; }
+
+# kit_synth: level. The synthesized netlist with each banned cell replaced as the ECO replaces it, for
+# equivalence and the cell count of sign-off. Pin names of the pairs are alike.
+kit_synth = mkdir -p $(KIT_DIR)/$(1) && sed -E -e 's/\<sg13g2_(buf_1|dlygate4sd[123]_1)\>/sg13g2_buf_2/g' \
+  -e 's/\<sg13g2_inv_1\>/sg13g2_inv_2/g' $(FLOW_BUILD)/results/ihp-sg13g2/$(1)/$(FLOW_VARIANT)/1_2_yosys.v > $@
+
+# The banned cells' own Liberty, with which sign-off compares the ECO with its start, which still holds them.
+.PHONY: kit-banned-libs
+kit-banned-libs: kit-views
+	cd $(XENG_ROOT) && python3 eco/banned_liberty.py --platform $(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  --banned $(KIT_DIR)/banned_cells.txt --out $(KIT_DIR)/banned
+
+# PARTITION
+KIT_PART_DIR := $(KIT_DIR)/xeng_part
+KIT_PART_SYNTH := $(KIT_PART_DIR)/1_2_yosys.v
+KIT_PART_ECO := $(KIT_PART_DIR)/eco.$(call stage_hash,$(PART_FINAL),$(KIT_VIEWS_SOURCES) $(KIT_SCRIPTS))
+KIT_PART_FINAL := $(KIT_PART_DIR)/final.$(call stage_hash,$(KIT_PART_ECO),$(XENG_ROOT)/eco/kit_final.tcl)
+KIT_PART_GDS := $(KIT_PART_DIR)/gds.$(call stage_hash,$(KIT_PART_FINAL),$(XENG_ROOT)/flow/stream.sh)
+KIT_PART_ABSTRACT := $(KIT_PART_DIR)/abstract.$(call stage_hash,$(KIT_PART_FINAL),$(XENG_ROOT)/eco/kit_abstract.tcl)
+
+kit-eco: kit-eco-part kit-eco-top
+kit-eco-part: $(KIT_PART_GDS) $(KIT_PART_ABSTRACT) $(KIT_PART_SYNTH) kit-banned-libs
+
+$(KIT_PART_SYNTH): $(PART_SYNTH)
+	$(call kit_synth,xeng_part)
+
+# Two rounds, each with the extraction in a session of its own, then the repair and routing in a second.
+$(KIT_PART_ECO): $(PART_FINAL) | kit-views
+	@mkdir -p $(KIT_PART_DIR)
+	rm -f $(KIT_PART_DIR)/eco.*
+	$(call kit_stage,xeng_part,eco/kit_eco.tcl,kit_extract_1,KIT_ECO=extract KIT_ROUND=1)
+	$(call kit_stage,xeng_part,eco/kit_eco.tcl,kit_eco_1,KIT_ECO=repair KIT_ROUND=1)
+	$(call kit_stage,xeng_part,eco/kit_eco.tcl,kit_extract_2,KIT_ECO=extract KIT_ROUND=2)
+	$(call kit_stage,xeng_part,eco/kit_eco.tcl,kit_eco_2,KIT_ECO=repair KIT_ROUND=2)
+	touch $@
+
+$(KIT_PART_FINAL): $(KIT_PART_ECO)
+	rm -f $(KIT_PART_DIR)/final.*
+	$(call kit_stage,xeng_part,eco/kit_final.tcl,6_final)
+	touch $@
+
+$(KIT_PART_GDS): $(KIT_PART_FINAL)
+	rm -f $(KIT_PART_DIR)/gds.*
+	cd $(XENG_ROOT) && flow/stream.sh xeng_part $(KIT_PART_DIR) $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+	  $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds > $(KIT_PART_DIR)/6_stream.log 2>&1 \
+	  || { tail -n 30 $(KIT_PART_DIR)/6_stream.log; exit 1; }
+	touch $@
+
+# Each timing view is written in a session of its own.
+$(KIT_PART_ABSTRACT): $(KIT_PART_FINAL)
+	rm -f $(KIT_PART_DIR)/abstract.*
+	$(call kit_stage,xeng_part,eco/kit_abstract.tcl,6_abstract_slow,FLOW_CORNERS=slow)
+	$(call kit_stage,xeng_part,eco/kit_abstract.tcl,6_abstract_typ,FLOW_CORNERS=typ)
+	$(call kit_stage,xeng_part,eco/kit_abstract.tcl,6_abstract_fast,FLOW_CORNERS=fast)
+	touch $@
+
+# TOP
+# The top's ECO times the partition by its ECO views, and its GDS takes the partition's ECO layout.
+KIT_TOP_DIR := $(KIT_DIR)/xeng_top
+KIT_TOP_SYNTH := $(KIT_TOP_DIR)/1_2_yosys.v
+KIT_TOP_ECO := $(KIT_TOP_DIR)/eco.$(call stage_hash,$(TOP_FINAL) $(KIT_PART_ABSTRACT),$(KIT_VIEWS_SOURCES) $(KIT_SCRIPTS))
+KIT_TOP_FINAL := $(KIT_TOP_DIR)/final.$(call stage_hash,$(KIT_TOP_ECO),$(XENG_ROOT)/eco/kit_final.tcl)
+KIT_TOP_GDS := $(KIT_TOP_DIR)/gds.$(call stage_hash,$(KIT_TOP_FINAL) $(KIT_PART_GDS),$(XENG_ROOT)/flow/stream.sh)
+KIT_TOP_ABSTRACT := $(KIT_TOP_DIR)/abstract.$(call stage_hash,$(KIT_TOP_FINAL),$(XENG_ROOT)/eco/kit_abstract.tcl)
+
+kit-eco-top: $(KIT_TOP_GDS) $(KIT_TOP_ABSTRACT) $(KIT_TOP_SYNTH) kit-banned-libs
+
+$(KIT_TOP_SYNTH): $(TOP_SYNTH)
+	$(call kit_synth,xeng_top)
+
+$(KIT_TOP_ECO): $(TOP_FINAL) $(KIT_PART_ABSTRACT) | kit-views
+	@mkdir -p $(KIT_TOP_DIR)
+	rm -f $(KIT_TOP_DIR)/eco.*
+	$(call kit_stage,xeng_top,eco/kit_eco.tcl,kit_extract_1,KIT_ECO=extract KIT_ROUND=1)
+	$(call kit_stage,xeng_top,eco/kit_eco.tcl,kit_eco_1,KIT_ECO=repair KIT_ROUND=1)
+	$(call kit_stage,xeng_top,eco/kit_eco.tcl,kit_extract_2,KIT_ECO=extract KIT_ROUND=2)
+	$(call kit_stage,xeng_top,eco/kit_eco.tcl,kit_eco_2,KIT_ECO=repair KIT_ROUND=2)
+	touch $@
+
+$(KIT_TOP_FINAL): $(KIT_TOP_ECO)
+	rm -f $(KIT_TOP_DIR)/final.*
+	$(call kit_stage,xeng_top,eco/kit_final.tcl,6_final)
+	touch $@
+
+$(KIT_TOP_GDS): $(KIT_TOP_FINAL) $(KIT_PART_GDS)
+	rm -f $(KIT_TOP_DIR)/gds.*
+	cd $(XENG_ROOT) && flow/stream.sh xeng_top $(KIT_TOP_DIR) \
+	  "$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(KIT_PART_DIR)/xeng_part.lef" \
+	  "$(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(KIT_PART_DIR)/6_final.gds" \
+	  > $(KIT_TOP_DIR)/6_stream.log 2>&1 || { tail -n 30 $(KIT_TOP_DIR)/6_stream.log; exit 1; }
+	touch $@
+
+$(KIT_TOP_ABSTRACT): $(KIT_TOP_FINAL)
+	rm -f $(KIT_TOP_DIR)/abstract.*
+	$(call kit_stage,xeng_top,eco/kit_abstract.tcl,6_abstract_slow,FLOW_CORNERS=slow)
+	$(call kit_stage,xeng_top,eco/kit_abstract.tcl,6_abstract_typ,FLOW_CORNERS=typ)
+	$(call kit_stage,xeng_top,eco/kit_abstract.tcl,6_abstract_fast,FLOW_CORNERS=fast)
+	touch $@

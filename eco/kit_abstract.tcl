@@ -1,0 +1,14 @@
+source eco/kit_load.tcl
+
+# TIMING VIEW AND ABSTRACT
+# One corner is loaded in each session, with that corner's scaled SPEF. The constraints' driving cell is left
+# out, since write_timing_model would count it into every arc.
+set ::clock_tree_built 1
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+open_database $run_dir/6_final.odb
+read_corner_spefs $run_dir/6_final
+write_timing_model -library_name ${level}_$corners -cell_name $level $run_dir/${level}_$corners.lib
+if {$corners eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $run_dir/$level.lef
+}

@@ -1,0 +1,252 @@
+source eco/kit_load.tcl
+source flow/route_steps.tcl
+
+# KIT UPDATE ECO ON THE SIGNED-OFF DATABASE
+# The first round starts from the signed-off database and the second from the first's result, since the
+# rerouted nets of the swapped cells leave a few setup misses that only their extraction shows. Extraction
+# takes a session of its own (KIT_ECO=extract), since it reorders the stored wires, which the router would then
+# read as non-orthogonal (DRT-1010) and as thousands of shorts.
+set ::clock_tree_built 1
+set round $::env(KIT_ROUND)
+if {$round == 1} {
+  set start $::env(KIT_START)
+} else {
+  set start $run_dir/kit_eco_[expr {$round - 1}].odb
+}
+set parasitics $run_dir/kit_round_$round
+if {$::env(KIT_ECO) eq "extract"} {
+  read_db $start
+  read_libraries
+  write_corner_spefs $parasitics
+  exit
+}
+
+# START
+# The banned cells are swapped first, before the incremental global route, the libraries and the constraints.
+# Any of them makes the swaps crash the timer (signal 11 in equivCellsArcs or delaysInvalidFromFanin).
+read_db $start
+set block [ord::get_db_block]
+set db [ord::get_db]
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [[$inst getMaster] getName]
+}
+set banned [dict create]
+foreach master [dict values $placed] {
+  if {$master in $banned_cells} {
+    dict incr banned $master
+  }
+}
+foreach master $banned_cells {
+  puts [format "kit: %-22s %6d in the start database" $master [expr {[dict exists $banned $master] ? [dict get $banned $master] : 0}]]
+}
+
+# BANNED CELLS
+set replacement [dict create \
+  sg13g2_buf_1 sg13g2_buf_2 sg13g2_inv_1 sg13g2_inv_2 \
+  sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_dlygate4sd2_1 sg13g2_buf_2 sg13g2_dlygate4sd3_1 sg13g2_buf_2]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $replacement $master]} {
+    $inst swapMaster [$db findMaster [dict get $replacement $master]]
+    incr swapped
+  }
+}
+puts "kit: $swapped banned cells swapped"
+
+# ROUTING LAYERS
+if {$level eq "xeng_part"} {
+  set_routing_rules Metal4
+} else {
+  set_routing_rules Metal5
+}
+remove_fillers
+global_route -start_incremental
+
+# TIMING
+read_libraries
+read_constraints
+source $view_dir/setRC.tcl
+read_corner_spefs $parasitics
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 sg13g2_dfrbpq_2}
+set listed [get_lib_cells -quiet $banned_cells]
+if {[llength $listed] > 0} {
+  set_dont_use $listed
+}
+puts "kit: timing before repair"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# SRAM INPUT DRIVERS
+# The frozen flow's sizing of long SRAM-input drivers, then one drive step more where an input is above 90% of
+# its slew limit on the extracted parasitics.
+size_sram_drivers
+size_slow_sram_drivers 0.9 0.5952 0.38
+
+# SLEW ON EXTRACTED WIRES
+# repair_design judges slew on estimated wires and left pins over their limit that the extraction shows, such
+# as a spine gate's 418 um net at 2.66 ns against 2.507. A buffer or inverter behind such a pin goes up one
+# drive step, and any other driver gets a sg13g2_buf_8 beside it for all its loads.
+set stronger [dict create sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16 \
+  sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16]
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::teeStringEnd]
+set slew_nets [dict create]
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
+  set found [get_pins -quiet $pin]
+  if {$found eq ""} {
+    set found [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $pin]]
+  }
+  if {$found eq ""} {
+    utl::error FLW 203 "the slew report names $pin, which matches no pin"
+  }
+  set net [get_nets -of_objects $found]
+  dict set slew_nets [get_full_name $net] $net
+}
+set slew_fixes 0
+foreach net [dict values $slew_nets] {
+  set name [get_full_name $net]
+  set driver [[sta::sta_to_db_net $net] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  set master [[$driver_inst getMaster] getName]
+  if {[dict exists $stronger $master]} {
+    puts "kit: slew on $name, [$driver_inst getName] $master to [dict get $stronger $master]"
+    $driver_inst swapMaster [$db findMaster [dict get $stronger $master]]
+  } else {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lassign [$driver getAvgXY] found x y
+    puts "kit: slew on $name, a sg13g2_buf_8 after [$driver_inst getName] $master for [llength $loads] loads"
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] \
+      -buffer_name kit_slew -net_name kit_slew_net
+  }
+  incr slew_fixes
+}
+puts "kit: $slew_fixes nets over their slew limit on extracted wires"
+
+# Pin swaps keep an instance's master, so each instance's connections are kept to find them.
+proc connections {inst} {
+  lmap iterm [$inst getITerms] {
+    expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}
+  }
+}
+set connected [dict create]
+foreach inst [$block getInsts] {
+  dict set connected [$inst getName] [connections $inst]
+}
+
+# REPAIR
+# Hold is repaired by buffers of drive 2 and up, as no delay cell is left. Slew and capacitance keep a 20%
+# margin, and setup 50 ps for the nets that are routed again. Setup is repaired without new buffers: on a net
+# that the first round changed, rebuffering stops with RSZ-0074, as the net's global route reaches only one pin.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -repair_tns 100 -setup_margin 0.05 -skip_buffering
+repair_timing -hold -hold_margin 0.04
+
+# LEGALIZATION
+# Cells that are unchanged stay locked, so only swapped, new and resized cells move.
+set locked {}
+set changed {}
+set added [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq $master
+      && [dict get $connected $name] eq [connections $inst]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    continue
+  }
+  lappend changed $inst
+  if {![dict exists $placed $name]} {
+    dict incr added $master
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+dict for {master count} $added {
+  puts [format "kit: %-22s %6d added" $master $count]
+}
+
+set rerouted [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set rerouted [$net getName] 1
+  }
+}
+global_route -end_incremental
+puts "kit: [llength $changed] cells swapped, new or resized, [dict size $rerouted] nets to route again"
+if {[llength $changed] == 0} {
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  write_db $run_dir/kit_eco_$round.odb
+  exit
+}
+
+# DETAILED ROUTE
+# On a routed database the router can stop with DRT-1231 on a pin of an untouched net that has no access point
+# left. That net loses its wires too, and the route is run again.
+proc route_changed {report iterations} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -drc_report_iter_step 5 -verbose 1 \
+      -droute_end_iter $iterations} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} "$log\n$message"]
+    if {[llength $pins] == 0} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+        error "kit: no net at $pin: $message"
+      }
+      puts "kit: DRT-1231 at $pin, net [$net getName] is routed again"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -start_incremental
+    global_route -end_incremental
+  }
+  error "kit: detailed route failed four times"
+}
+
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+route_changed $run_dir/kit_eco_${round}_drc.rpt 19
+
+# ANTENNAS
+# Rerouted nets can break the antenna ratio again. Diodes go in and the router mends the nets that they touched.
+for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  route_changed $run_dir/kit_eco_${round}_antenna_drc.rpt 3
+}
+check_antennas -report_file $run_dir/kit_eco_${round}_antennas.rpt
+check_placement -verbose
+write_db $run_dir/kit_eco_$round.odb

@@ -7,7 +7,7 @@ deck_dir=$(cd "$(dirname "$kit_deck")" && pwd)
 
 # The kit's deck sets a net's diode flag from any diffusion on the whole net, so a gate whose diode joins it
 # only on a higher metal is judged against the limit with diode (20000). Here the flag is dropped, and each
-# layer's ratio counts as zero once a diode joins the net at that layer or below. The kit's helper files are
+# layer's ratio counts as zero once a diode joins the net at that layer or below. The files that the deck includes are
 # still read from its own folder.
 mkdir -p "$(dirname "$output")"
 derived=$(mktemp "$output.XXXXXX")

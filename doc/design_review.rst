@@ -155,7 +155,9 @@ Runs marked planned do not exist yet and are due with the first full pass of the
      - high
      - Before global routing, the tied SRAM inputs of each value share a tie cell in the row beside each 20 um of
        pin edge, every SRAM input on a net that spans more than 60 um gets an sg13g2_antennanp beside its pin,
-       and at the top every gate on a net into a partition more than 60 um from its driver gets one too.
+       and at the top every gate on a net into a partition more than 60 um from its driver gets one too. One
+       gate at the top (370.6, behind a partition's scan_en pin on a net at the fanout limit, so without a
+       diode) is still open.
      - `make antenna-part`, `make antenna-top` (the stricter deck as an own check of `make signoff`, with a
        self-test on a generated wire); run record Closure rerun
    * - 19

@@ -5,7 +5,9 @@ Hokiva-XENG integration notes
 It holds seven SRAM macros and four copies of the partition `xeng_part`, which hold three more each, 19 in all.
 The chip gives it two clocks, two active-low resets, a sample source and a dump sink on clk, an APB3 master on
 pclk, tester access to 20 scan chains and one 1.2 V supply. The port behaviour is that of the Hokiva-XENG
-interface, and these notes add what placing the block needs.
+interface, and these notes add what placing the block needs. Measured figures below are those of the full
+sign-off run of commit `56a4030` unless a run is named. The closure rerun since then kept the outline, pins,
+ports, clocks and scan chains, and its figures are in the README and the run record Closure rerun.
 
 The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so chip wires go round the
 block. Its signal pins are on three edges:
@@ -161,7 +163,7 @@ Hand-off views
 --------------
 
 `make views` writes the views of both levels to build/views/xeng_top/ and build/views/xeng_part/, after the GDS and
-timing views of both levels. It empties build/views/ first.
+timing views of both levels, and replaces each level's folder whole.
 
 .. list-table::
    :header-rows: 1
@@ -186,8 +188,10 @@ timing views of both levels. It empties build/views/ first.
      - Gate-level simulation and flat timing. It instantiates xeng_part four times and the seven SRAMs, and has no
        supply pins
    * - SPEF
-     - xeng_top.spef
-     - Parasitics of the top's own nets, from the flow's nominal extraction, read at every corner
+     - xeng_top_slow.spef, xeng_top_typ.spef, xeng_top_fast.spef
+     - Parasitics of the top's own nets: the nominal extraction, with its capacitance unit scaled by 1.12 at slow
+       and 0.88 at fast as sign-off times those corners, and | as hierarchy divider since the flat netlist's
+       instance names hold /
    * - SDC
      - xeng_top.func.sdc, xeng_top.shift.sdc
      - The constraints of each mode written out resolved, the port budgets referenced to one register clock pin
@@ -195,9 +199,10 @@ timing views of both levels. It empties build/views/ first.
 
 The partition's folder holds the same set for xeng_part. Its GDS is already inside the top's, and its netlist,
 SPEF and Liberty are needed only where the chip times or simulates the block from the top's netlist. The
-Liberty and SPEF come from the flow's nominal extraction, while sign-off extracts afresh with maximum RC at slow,
-which leaves the top's setup slack about 0.2 ns below the flow's own figure (run record Top floorplan for the
-corner-turn crossings, second route and sign-off, section Sign-off).
+frozen Liberty views are timed on the nominal extraction at every corner, while sign-off and the SPEF views scale
+capacitance by 1.12 at slow and 0.88 at fast, so the partition's slow view is slightly optimistic. Flat timing
+over both levels, which reads the netlists and parasitics, covers this. The kit update's Liberty views are timed
+on the scaled copies.
 
 Views of the kit update
 -----------------------
@@ -224,8 +229,8 @@ extraction with the raised capacitance, which also gives the SPEF. The SDC comes
 The GDS and netlist change only where the ECO swapped cells or repaired timing, and the LEF keeps the outline and
 pins. The chip's own logic must follow the same update.
 
-The ECO's figures are given in the README once the ECO is signed off. Figures of the ECO's views are not yet
-measured, since the ECO has not been signed off.
+`make views-kit` writes them, and `make views` writes both sets. The ECO's state and figures are in the README
+and in the run record Kit-update ECO; the top's ECO is not yet signed off.
 
 Open items
 ----------

@@ -43,6 +43,16 @@ top ECO, extracted         xeng_top, base      final           +0.26     0.00   
 top sign-off 3             xeng_top, base      sign-off        +0.062    n/a      +0.048  0         0      n/a
 partition, make signoff    xeng_part, base     sign-off        +0.152    n/a      +0.019  0         0      n/a
 top, make signoff          xeng_top, base      sign-off        +0.062    n/a      +0.048  0         0      n/a
+partition tree, rerun      xeng_part, base     clock tree      +0.05     0.00     +0.04   n/a       n/a    n/a
+partition GR, diodes       xeng_part, base     global route    +0.05     0.00     +0.05   0         n/a    n/a
+partition final, rerun     xeng_part, base     final           +0.18     0.00     +0.02   0         0      n/a
+partition sign-off 4       xeng_part, base     sign-off        +0.181    n/a      +0.018  0         0      n/a
+top tree, leaves mended    xeng_top, base      clock tree      -0.56     -7.95    +0.04   n/a       n/a    n/a
+top GR, diodes             xeng_top, base      global route    +0.02     0.00     +0.02   0         n/a    n/a
+top final, rerun           xeng_top, base      final           +0.05     0.00     +0.05   0         0      n/a
+top sign-off 4             xeng_top, base      sign-off        +0.039    n/a      +0.050  0         0      n/a
+kit ECO, partition         xeng_part, kit      sign-off        +0.058    n/a      +0.032  0         0      n/a
+kit ECO, top               xeng_top, kit       final           +0.13     0.00     +0.04   0         n/a    n/a
 =========================  ==================  ==============  ========  =======  ======  ========  =====  =========
 
 The sign-off rows give sign-off's own worst slacks over both modes and the three corners, with its max-RC
@@ -55,6 +65,7 @@ partition_signoff.rst (extraction, the ECO and both sign-off runs), top_floorpla
 the floorplans that its global route called for), top_route_signoff.rst (the top's tree again, its routing, GDS
 and first sign-off run), top_closure.rst (the floorplan for the corner-turn crossings, the top's ECO and its
 second sign-off, with the partition's sign-off 3 on the new testbench), full_signoff.rst (one `make signoff` from a
-clean checkout, and the stricter antenna count). The pictures xeng_part_placed.png and xeng_top_placed.png are
+clean checkout, and the stricter antenna count), closure_rerun.rst (the fixes of the signed-off layouts' findings and
+the rerun of both levels) and kit_update_eco.rst (the kit update's derived views and ECO). The pictures xeng_part_placed.png and xeng_top_placed.png are
 drawn by `make pictures` (flow/layout_picture.py) from the last placement of each level, and
-xeng_top_routed.png by `make pictures-final` from the top's final database of the run top_closure.rst.
+xeng_top_routed.png by `make pictures-final` from the top's final database of the closure rerun.

@@ -29,7 +29,7 @@ xeng_top,bench_vector_cycles,24
 xeng_top,cell_area_um2,438007
 xeng_top,core_area_um2,1.17647e+07
 xeng_top,die_area_um2,1.19197e+07
-xeng_top,excepted_endpoints,846
+xeng_top,excepted_endpoints,858
 xeng_top,exceptions,9
 xeng_top,hold_slack_ns,0.048244
 xeng_top,lane_cycles_per_vector,144
@@ -39,4 +39,4 @@ xeng_top,power_mw,257.544
 xeng_top,setup_slack_ns,0.062198
 xeng_top,synth_cells,13871
 xeng_top,timed_endpoints,14746
-xeng_top,wire_length_um,2.52488e+06
+xeng_top,wire_length_um,2.32495e+06

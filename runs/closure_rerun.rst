@@ -184,8 +184,10 @@ The first sign-off runs of both levels failed only their record check: the parti
 and the top's by 8%, and the top's exceptions covered 858 endpoints against 846. The extra twelve are in shift
 mode, where the reset ports' maximum delay and hold false path reach six more scan inputs each through the reset
 to output arcs of flops whose chain order changed with the new placement; the exceptions themselves are
-unchanged. Both levels were recorded again with `--record` on those checks and run again whole. The top's
-levels check failed with them, because it reads the partition's verdict.
+unchanged. Both levels were recorded again with `--record` on those checks. The partition's second whole run
+then gave SIGNOFF PASS, 30 groups, with the same figures. The top's levels check had failed with it, because it
+reads the partition's verdict; the top's second whole run ran beside the ECO's runs at a load of about 30 and
+was stopped unfinished for time, so the top has no SIGNOFF PASS on these layouts yet.
 
 The top's tree stage read -0.56 ns setup after its repair, where the last run read +0.03; global route repaired
 it to +0.02 ns with no overflow, and the ECO and final stage ended at +0.05 / +0.05 ns. The new leaf buffers

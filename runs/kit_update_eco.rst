@@ -89,7 +89,7 @@ and ECO read sign-off's scaled extraction (runs/closure_rerun.rst).
   a copy with the same swaps, and the frozen group counted 9,619 logic changes until the banned cells got a
   Liberty of their own as an extra library. Sign-off then no longer flags a banned cell by itself, which the
   ECO's final stage and `make kit-banned` do.
-- The first sign-off runs of both ECO configurations failed their record check, which had no row for them, and
-  were run again with `--record`.
+- The partition ECO's first sign-off run passed every group but its record check, which had no row for it.
+  Run again whole with `--record`, it gave SIGNOFF PASS, 30 groups, at +0.058 / +0.032 ns.
 
 Not run: `make signoff` whole with the ECO branches, and the release runs.

@@ -19,6 +19,26 @@ xeng_part,setup_slack_ns,0.151577
 xeng_part,synth_cells,32700
 xeng_part,timed_endpoints,16719
 xeng_part,wire_length_um,1.5754e+06
+xeng_part_kit_update,bench_idle_end_ns,280213
+xeng_part_kit_update,bench_idle_start_ns,246173
+xeng_part_kit_update,bench_lanes,6
+xeng_part_kit_update,bench_length1_blockset_cycles,1728
+xeng_part_kit_update,bench_load_end_ns,191207
+xeng_part_kit_update,bench_load_start_ns,34350.6
+xeng_part_kit_update,bench_vector_cycles,24
+xeng_part_kit_update,cell_area_um2,594212
+xeng_part_kit_update,core_area_um2,1.84207e+06
+xeng_part_kit_update,die_area_um2,1.92526e+06
+xeng_part_kit_update,excepted_endpoints,160
+xeng_part_kit_update,exceptions,4
+xeng_part_kit_update,hold_slack_ns,0.03182
+xeng_part_kit_update,max_delays_ns,8
+xeng_part_kit_update,period_ns,8.51
+xeng_part_kit_update,power_mw,54.6684
+xeng_part_kit_update,setup_slack_ns,0.057651
+xeng_part_kit_update,synth_cells,32700
+xeng_part_kit_update,timed_endpoints,16719
+xeng_part_kit_update,wire_length_um,1.58035e+06
 xeng_top,bench_idle_end_ns,280213
 xeng_top,bench_idle_start_ns,246173
 xeng_top,bench_lanes,6

@@ -23,15 +23,15 @@ stage in the project's build folder on the flow of commit `52203b1`, unless the 
 whole `signoff run` of each level on these layouts passed every group but its record check, since the wire length
 fell by 7% (partition) and 8% (top) and the top's exceptions reached 858 endpoints in place of 846
 (runs/closure_rerun.rst), and the top's levels check, which reads the partition's verdict. Both were recorded again
-with `--record` (runs/signoff.csv). The partition's second whole run and the top's were started and had not ended
-when this session stopped, so neither level has a SIGNOFF PASS on these layouts yet. The stricter antenna check
-passes the partition and fails one gate at the top, which signoff/pending lists.
+with `--record` (runs/signoff.csv). The partition's second whole run gave SIGNOFF PASS (30 groups). The top's
+second run was stopped unfinished for time, so the top has no SIGNOFF PASS on these layouts yet. The stricter
+antenna check passes the partition and fails one gate at the top, which signoff/pending lists.
 
-The kit-update ECO runs on each level's final database of the closure rerun (eco/, `make kit-eco-part`, `make kit-
-eco-top`). Both levels' ECOs ran to their final stage with no banned cell and no slew, capacitance or fanout
-violation left. The partition's ECO sign-off passed every group but its record check, which had no row for it; its
-run with `--record` had not ended when this session stopped. The top's ECO sign-off and its own checks were stopped
-unfinished to free the machine.
+The kit-update ECO runs on each level's final database of the closure rerun (eco/, `make kit-eco-part`, `make
+kit-eco-top`). Both levels' ECOs ran to their final stage with no banned cell and no slew, capacitance or fanout
+violation left. The partition's ECO sign-off passed every group but its record check, which had no row for it, and
+its run with `--record` then gave SIGNOFF PASS (30 groups). The top's ECO sign-off and part of its own checks were
+stopped unfinished to free the machine.
 
 `make signoff` has not yet been run whole on this commit. It now runs four branches side by side (both levels,
 frozen and after the ECO); the last whole run was on commit `56a4030` (runs/full_signoff.rst), before the closure
@@ -58,7 +58,7 @@ measured outlines are within the die-area goals of the limits (1,926,000 and 11,
 | Testbench on RTL, both levels | every run passes | 12 of 12 pass | `make bench` |
 | Line and branch coverage | 90% each | top 100% and 99.6%, partition 100% and 98.9% | `make bench` |
 | Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 95%; top 26 of 30, 18 of 20 | `make mutants-part`, `make mutants-top` |
-| Partition sign-off, both modes | SIGNOFF PASS | every group passed but record (wire length 7% below the recorded figure); recorded again, second run unfinished | runs/closure_rerun.rst |
+| Partition sign-off, both modes | SIGNOFF PASS | PASS, 30 groups (second run, after recording the 7% shorter wire length) | runs/closure_rerun.rst |
 | Partition setup / hold, sign-off | at least 0 | +0.181 ns (func, slow) / +0.018 ns (fast) | runs/closure_rerun.rst |
 | Partition static IR drop | 0.5% of the 2% | 0.11% (1.33 mV) | runs/closure_rerun.rst |
 | Partition DRC, LVS, antennas | clean | 0 markers, pass, 0 | runs/closure_rerun.rst |
@@ -91,7 +91,7 @@ After the kit-update ECO (run record Kit-update ECO, runs/kit_update_eco.rst):
 | Target | Limit | xeng_part | xeng_top | Run |
 |---|---|---|---|---|
 | Banned cells left | none | 0 (2,983 buf_1 and 2,521 inv_1 swapped) | 0 (1,434 buf_1 and 996 inv_1 swapped) | `make kit-banned` |
-| Sign-off, derived Liberty and rules | SIGNOFF PASS | every group passed but record (no row); `--record` run unfinished | not run to the end | runs/kit_update_eco.rst |
+| Sign-off, derived Liberty and rules | SIGNOFF PASS | PASS, 30 groups (run with `--record`) | not run to the end | runs/kit_update_eco.rst |
 | Setup / hold, sign-off | at least 0 | +0.058 ns / +0.032 ns | flow +0.13 ns / +0.04 ns; sign-off not run to the end | runs/kit_update_eco.rst |
 | Power, sign-off | | 54.7 mW | not measured | runs/kit_update_eco.rst |
 | Flat timing, own script | no negative slack | func/slow +0.058, fast hold +0.032 | func/slow +0.058, fast hold +0.042; shift +2.462 / +0.042 (both levels) | `make kit-flat-timing-part`, `make kit-flat-timing` |
@@ -154,7 +154,11 @@ the IHP SG13G2 kit ($PDK_ROOT/ihp-sg13g2). build/ holds every result and is not 
 
 ## Open items
 
-Neither level has a SIGNOFF PASS on the layouts of this landing yet: the first whole runs failed only the record check (and the top's levels check), which was recorded again, and the second runs did not end in this session. signoff/pending lists the top's stricter-antenna miss.
+The top has no SIGNOFF PASS on the layouts of this landing yet: its first whole run failed only the record and
+levels checks, the figures were recorded again, and its second run was stopped unfinished for time. The partition
+and the partition's ECO give SIGNOFF PASS; the top's ECO sign-off was not run to the end. signoff/pending lists the
+top's stricter-antenna miss.
+
 What is left:
 
 - `make signoff` has not run whole on this commit, and the release runs (`signoff run --release`) have not been

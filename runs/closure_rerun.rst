@@ -75,7 +75,7 @@ farthest register from its buffer                     883 um        148 um
 Partition SRAM clock lead
 -------------------------
 
-The lead read 0.98 ns at slow with the 5% derate on both branches, under the plan's 1.0 ns. The plan's 1.0 ns
+The clock lead read 0.98 ns at slow with the 5% derate on both branches, under the plan's 1.0 ns. The plan's 1.0 ns
 had the derate of the two branches (about 0.25 ns) already in it, so the derated reading counted it twice. Hold
 was measured at every timed SRAM input of the signed-off partition of commit `5065889`, 159 inputs in each of
 func and shift at slow and fast: the worst was +0.523 ns at slow and +0.251 ns at fast, at the weight SRAM's

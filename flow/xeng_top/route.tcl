@@ -1,6 +1,29 @@
 source flow/load.tcl
 source flow/route_steps.tcl
 
+# A buffer of the given master beside a partition's input pin takes over the pin from its net, so that the pin's
+# new net has one load. The buffer is placed at the pin and the legalizer moves it to the nearest free site.
+# Returns the new net.
+proc split_at_pin {name iterm master} {
+  set block [ord::get_db_block]
+  set old_net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $iterm disconnect
+  $iterm connect $new_net
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $old_net
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $new_net
+    }
+  }
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $new_net
+}
+
 # FLOW_ROUTE picks the step: global routing with antenna repair, or detailed routing.
 set step $::env(FLOW_ROUTE)
 set ::clock_tree_built 1
@@ -36,8 +59,13 @@ if {$step eq "global"} {
   # a partition output drives. A spine register's scan input on a net into a partition, 325 um from the driver,
   # read a ratio of 200.5 in the kit's deck where a diode counts only below the gate's metal, so every other
   # gate on a net into a partition that stands more than 60 um from the driver gets a diode too.
+  # A net that already has the fanout limit of 8 loads takes no diode. The stricter antenna check then marked a
+  # hold buffer behind u_part2's scan_en pin at a ratio of 370.6 (closure rerun), so a partition input on such
+  # a net gets a buffer beside its pin, and the diode goes on the buffer's short net to the pin. The router
+  # sees the buffer's own gate and repairs it like any other.
   set block [ord::get_db_block]
   set diodes 0
+  set splits 0
   set guarded {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $hard_blocks} {
@@ -72,11 +100,17 @@ if {$step eq "global"} {
       }
       foreach target $targets {
         lassign [$target getAvgXY] found x y
-        incr diodes [place_diode partition_antenna_$diodes $net $x $y]
+        set placed [place_diode partition_antenna_$diodes $net $x $y]
+        if {!$placed && $target eq $iterm && [$iterm isInputSignal]} {
+          set net [split_at_pin partition_split_$splits $iterm sg13g2_buf_2]
+          incr splits
+          set placed [place_diode partition_antenna_$diodes $net $x $y]
+        }
+        incr diodes $placed
       }
     }
   }
-  puts "route: $diodes diodes beside partition pins and the gates that they drive"
+  puts "route: $diodes diodes beside partition pins and the gates that they drive, $splits nets split at a partition input"
 
   # SRAM INPUTS
   # Inputs whose nets span more than 60 um get a diode, and tied inputs a tie cell, in the row beside the pin.

@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/route_steps.tcl
+source flow/extracted_slew.tcl
 
 # ECO ON THE ROUTED DATABASE
 # The last hold and slew misses are repaired on OpenRCX parasitics of the routed top. Cells already in place
@@ -44,6 +45,7 @@ global_route -start_incremental
 # SRAM INPUT DRIVERS
 size_sram_drivers
 size_slow_sram_drivers 0.9 0.5952 0.38
+repair_extracted_slew eco
 
 # REPAIR
 # Slew is repaired with a 20% margin, since repair_design judges new and resized cells' nets on estimates, and

@@ -2,9 +2,9 @@ Hokiva-XENG design review
 =========================
 
 Rows 1 to 13 are the findings of the design review of the plan, made before any design work from the statement
-of work and the plan alone. Rows 14 to 16 come from a second review of the fixed plan, row 17
-from the top's first floorplans, and rows 18 to 23 from a read of the signed-off layouts and their reports. The
-fixes of rows 1 to 16 are in the Hokiva-XENG plan or the Hokiva-XENG interface.
+of work and the plan alone. Rows 14 to 16 come from a second review of the fixed plan, row 17 from the top's
+first floorplans, rows 18 to 23 from a read of the signed-off layouts and their reports, and row 24 from the
+release run. The fixes of rows 1 to 16 are in the Hokiva-XENG plan or the Hokiva-XENG interface.
 
 Runs marked planned do not exist yet and are due with the first full pass of the flow.
 
@@ -155,11 +155,12 @@ Runs marked planned do not exist yet and are due with the first full pass of the
      - high
      - Before global routing, the tied SRAM inputs of each value share a tie cell in the row beside each 20 um of
        pin edge, every SRAM input on a net that spans more than 60 um gets an sg13g2_antennanp beside its pin,
-       and at the top every gate on a net into a partition more than 60 um from its driver gets one too. One
-       gate at the top (370.6, behind a partition's scan_en pin on a net at the fanout limit, so without a
-       diode) is still open.
+       and at the top every gate on a net into a partition more than 60 um from its driver gets one too. The
+       rerun left one gate at the top at 370.6, a hold buffer behind u_part2's scan_en pin, whose top net had the
+       fanout limit of 8 loads and so took no diode. A partition input on such a net now gets a buffer beside
+       its pin, and the diode goes on the buffer's net to the pin (five nets: four scan_en, one dump_ready).
      - `make antenna-part`, `make antenna-top` (the stricter deck as an own check of `make signoff`, with a
-       self-test on a generated wire); run record Closure rerun
+       self-test on a generated wire); run records Closure rerun and Release run
    * - 19
      - 33 top registers stood more than 250 um from their clock buffer (the farthest 883 um), because the tree
        builder clusters only nets of more than 200 sinks and splits smaller ones into halves of equal count.
@@ -203,3 +204,13 @@ Runs marked planned do not exist yet and are due with the first full pass of the
        needed a frozen object moved, so the frozen flow keeps its repair margins.
      - `make kit-time-frozen`; `make kit-eco-part` and `make kit-eco-top` with the sign-off of each ECO; run
        record Closure rerun
+   * - 24
+     - The top's sign-off in the release run failed slew at slow on two pins of one spine net (2.706 ns against
+       2.507): an sg13g2_o21ai_1 driving 418 um to a repair buffer. The flow's ECO saw it on the extracted
+       wires and repair_design, which judges slew on estimated wires, left it. The kit-update ECO already
+       mended such nets; the frozen ECO did not.
+     - medium
+     - The top's ECO mends every net over its slew limit on the extracted wires before repair (a buffer or
+       inverter goes up one drive step, any other driver gets a sg13g2_buf_8 beside it), as the kit-update ECO
+       does. Here an sg13g2_buf_8 went in after the o21ai_1.
+     - top sign-off, electrical check; run record Release run

@@ -256,6 +256,31 @@ $(TOP_GDS): $(TOP_FINAL) $(PART_GDS)
 	  > $(TOP_DIR)/6_stream.log 2>&1 || { tail -n 30 $(TOP_DIR)/6_stream.log; exit 1; }
 	touch $@
 
+# ANTENNA ECO TRIAL
+# The stricter antenna check's report of the top (make antenna-top) names the gates to mend. This target mends
+# them on a copy of the top's ECO database (flow/xeng_top/antenna_eco.tcl), takes the copy through the final
+# stage and GDS in build/flow/xeng_top/antenna_trial, and runs the check on it there. It is a trial: the top's
+# chain of stages does not include it yet (README, open items).
+TOP_TRIAL_DIR := $(FLOW_BUILD)/xeng_top/antenna_trial
+.PHONY: antenna-eco-top-trial
+antenna-eco-top-trial: $(TOP_FINAL) $(PART_GDS) antenna-deck
+	test -s $(XENG_ROOT)/build/checks/antenna/xeng_top/antenna.rpt || \
+	  { echo "antenna-eco-top-trial: make antenna-top has written no report"; exit 1; }
+	rm -rf $(TOP_TRIAL_DIR) && mkdir -p $(TOP_TRIAL_DIR)
+	cp $(TOP_DIR)/5_3_eco.odb $(TOP_TRIAL_DIR)/
+	cp $(XENG_ROOT)/build/checks/antenna/xeng_top/antenna.rpt $(TOP_TRIAL_DIR)/antenna_in.rpt
+	cd $(XENG_ROOT) && $(call stage_env,xeng_top) FLOW_RUN_DIR=$(TOP_TRIAL_DIR) ANTENNA_REPORT=$(TOP_TRIAL_DIR)/antenna_in.rpt \
+	  openroad -no_init -threads $(FLOW_THREADS) -exit flow/xeng_top/antenna_eco.tcl > $(TOP_TRIAL_DIR)/5_4_antenna.log 2>&1 \
+	  || { tail -n 30 $(TOP_TRIAL_DIR)/5_4_antenna.log; exit 1; }
+	cd $(XENG_ROOT) && $(call stage_env,xeng_top) FLOW_RUN_DIR=$(TOP_TRIAL_DIR) FLOW_FINAL_FROM=5_4_antenna \
+	  openroad -no_init -threads $(FLOW_THREADS) -exit flow/final.tcl > $(TOP_TRIAL_DIR)/6_final.log 2>&1 \
+	  || { tail -n 30 $(TOP_TRIAL_DIR)/6_final.log; exit 1; }
+	cd $(XENG_ROOT) && flow/stream.sh xeng_top $(TOP_TRIAL_DIR) \
+	  "$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(PART_DIR)/xeng_part.lef" \
+	  "$(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(PART_DIR)/6_final.gds" \
+	  > $(TOP_TRIAL_DIR)/6_stream.log 2>&1 || { tail -n 30 $(TOP_TRIAL_DIR)/6_stream.log; exit 1; }
+	$(call antenna_run,antenna_top_trial,$(TOP_TRIAL_DIR)/6_final.gds,xeng_top,$(ANTENNA_DIR)/xeng_top_trial)
+
 check-top: $(TOP_GPL)
 	$(call check,xeng_top)
 

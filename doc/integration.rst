@@ -5,9 +5,9 @@ Hokiva-XENG integration notes
 It holds seven SRAM macros and four copies of the partition `xeng_part`, which hold three more each, 19 in all.
 The chip gives it two clocks, two active-low resets, a sample source and a dump sink on clk, an APB3 master on
 pclk, tester access to 20 scan chains and one 1.2 V supply. The port behaviour is that of the Hokiva-XENG
-interface, and these notes add what placing the block needs. Measured figures below are those of the full
-sign-off run of commit `56a4030` unless a run is named. The closure rerun since then kept the outline, pins,
-ports, clocks and scan chains, and its figures are in the README and the run record Closure rerun.
+interface, and these notes add what placing the block needs. Measured figures below are those of the release
+run (run record Release run: `make signoff` from a fresh clone, second invocation, commit `8413ced`) unless a run
+is named. The closure rerun and the release run kept the outline, pins, ports, clocks and scan chains.
 
 The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so chip wires go round the
 block. Its signal pins are on three edges:
@@ -20,11 +20,9 @@ dump_*                         east        Metal3   y 1,066.38 to 1,339.38
 apb_*, scan_*, clocks, resets  south       Metal2   x 162.24 to 839.04
 =============================  ==========  =======  =======================================
 
-We took the spans from the abstract LEF of the final top. The top's sign-off measured 257.5 mW at the typical
-corner on the sustained workload, 221.8 mW of it in the macros (run record Top floorplan for the corner-turn
-crossings, second route and sign-off, section Sign-off). With no samples and both clocks running the
-idle check gives 11.4 mW against 265.8 mW at full load (run record Full sign-off run from a clean checkout,
-section Results).
+We took the spans from the abstract LEF of the final top. The top's sign-off measured 257.3 mW at the typical
+corner on the sustained workload, 221.5 mW of it in the macros. With no samples and both clocks running the
+idle check gives 11.4 mW against 265.4 mW at full load.
 
 Ports and budgets
 -----------------
@@ -86,16 +84,14 @@ databases by the clock-tree checks, with the same figures in func and shift mode
 ============================================  ==================  ========
 Figure                                        Slow                Fast
 ============================================  ==================  ========
-clk, latest register of either level          3.721 ns            1.785 ns
-clk, earliest register, early derate          2.837 ns            1.282 ns
-clk skew over both levels                     0.586 ns
-pclk, latest register                         0.739 ns            0.356 ns
-clk inside a partition from its pin, skew     2.739 ns, 0.170 ns  1.262 ns
+clk, latest register of either level          3.702 ns            1.710 ns
+clk, earliest register, early derate          2.817 ns            1.286 ns
+clk skew over both levels                     0.589 ns
+pclk, latest register                         0.722 ns            0.330 ns
+clk inside a partition from its pin, skew     2.737 ns, 0.183 ns  1.256 ns
 ============================================  ==================  ========
 
-The slow figures of the latest registers, the skews and pclk are those of run record Full sign-off run from a
-clean checkout, section Results. The fast figures and the earliest arrival come from the reports of
-`make clock-tree` and `make clock-tree-part` on the same databases.
+The figures come from the reports of `make clock-tree` and `make clock-tree-part` in the release run.
 
 Since port budgets count from the mean register arrival, the chip's interface registers on clk should be clocked
 about as late as the block's own registers. The Liberty views carry the block's minimum and maximum clock-tree
@@ -134,9 +130,8 @@ straps (Hokiva-XENG plan, section Power grid). Chip straps on the same pitch and
 block's straps end to end. The plan's IR estimate takes each strap as fed from both ends.
 
 The specification's static IR limit is 2% per rail, shared as 0.5% inside the partition and 1.5% at the top.
-Sign-off measured 0.161% (1.93 mV) on VSS and 0.137% on VDD at the top (run record Top floorplan for the
-corner-turn crossings, second route and sign-off, section Sign-off) and 0.11% (1.33 mV) in the partition (run
-record Partition extraction, ECO and sign-off, section Second sign-off run). The drop of the chip's own grid up to
+Sign-off measured 0.134% (1.61 mV) on VSS and 0.110% (1.31 mV) on VDD at the top and 0.111% (1.33 mV) on VSS
+and 0.085% on VDD in the partition. The drop of the chip's own grid up to
 the block's pins adds to these figures.
 
 Scan
@@ -152,9 +147,7 @@ scan_in/out[3]             top       pclk   124
 scan_in/out[4+4p to 7+4p]  u_part p  clk    1,002, 1,002, 1,002, 1,000 in each
 =========================  ========  =====  =====================================
 
-The lengths are those of the scan-shift checks on the final layouts (run records Top floorplan for the
-corner-turn crossings, second route and sign-off, section Own checks, and Full sign-off run from a clean
-checkout, section Results). Shift mode holds scan_en and
+The lengths are those of the scan-shift checks on the final layouts of the release run. Shift mode holds scan_en and
 scan_mode at 1, with both clocks at 25 MHz, so a pattern takes 1,002 shift cycles, about 40 us. scan_mode also
 forces every clock gate on. In functional mode both controls must be held at 0. The constraints have two modes,
 func and shift, and no separate capture mode.
@@ -229,20 +222,22 @@ extraction with the raised capacitance, which also gives the SPEF. The SDC comes
 The GDS and netlist change only where the ECO swapped cells or repaired timing, and the LEF keeps the outline and
 pins. The chip's own logic must follow the same update.
 
-`make views-kit` writes them, and `make views` writes both sets. The ECO's state and figures are in the README
-and in the run record Kit-update ECO; the top's ECO is not yet signed off.
+`make views-kit` writes them, and `make views` writes both sets. The ECO's figures are in the README and in the
+run records Kit-update ECO and Release run; the partition's ECO gives SIGNOFF PASS in the release run, and the
+top's ECO gave SIGNOFF PASS on the top before the scan_en fix; its release-run sign-off had not ended when these
+notes were written.
 
 Open items
 ----------
 
 Of the README's open items, these matter to an integrator:
 
-- The kit-update ECO is not started, and the frozen views contain banned cells (see Views of the kit update).
-- Flat fast-corner hold over both levels is +0.013 ns, thin against the update's extra capacitance.
-- The kit's antenna deck, with a diode counted only where it joins the net below the gate's metal, marks 10
-  gates on the top's GDS at cumulative ratios of 200.5 to 225.8 against 200, and four are over 220. They are six
-  inputs of the partition's accumulator SRAMs, three of corner-turn SRAMs and the scan input of one spine
-  register. OpenROAD's antenna check and sign-off pass them all.
+- The frozen views contain the cells that the kit update bans; the views of the kit update contain none (see
+  Views of the kit update).
+- The kit's antenna deck, with a diode counted only where it joins the net below the gate's metal, marks two
+  gates on the top's GDS: 322.5 at the input buffer behind u_part2's scan_in[1] pin and 200.4 at a spine repair
+  buffer, against 200. OpenROAD's antenna check and sign-off pass both. They are the reason release 1.0 is not
+  declared.
+- Flat fast-corner hold over both levels is +0.037 ns frozen, and the partition's sign-off hold +0.018 ns.
 - The kit's extra DRC rules were left out at both levels, as at a release of a block over 10,000 cells.
-- The flow's own report after the top's ECO shows A_DIN[22] of corner-turn macro g_macro[2] at 0.40 ns against
-  a slew limit of 0.38 ns at the fast corner, which sign-off, on its own extraction, does not report.
+- The hand-off Liberty views carry no pg_pin, and their area is the cells' and macros', not the outline's.

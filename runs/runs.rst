@@ -53,6 +53,13 @@ top final, rerun           xeng_top, base      final           +0.05     0.00   
 top sign-off 4             xeng_top, base      sign-off        +0.039    n/a      +0.050  0         0      n/a
 kit ECO, partition         xeng_part, kit      sign-off        +0.058    n/a      +0.032  0         0      n/a
 kit ECO, top               xeng_top, kit       final           +0.13     0.00     +0.04   0         n/a    n/a
+top GR, scan_en split      xeng_top, base      global route    +0.03     0.00     +0.04   0         n/a    n/a
+kit ECO top, --record      xeng_top, kit       sign-off        +0.134    n/a      +0.042  0         0      n/a
+release, partition         xeng_part, base     sign-off        +0.181    n/a      +0.018  0         0      n/a
+release, partition kit     xeng_part, kit      sign-off        +0.058    n/a      +0.032  0         0      n/a
+release 1, top             xeng_top, base      sign-off        +0.108    n/a      +0.042  0         0      n/a
+release 2, top final       xeng_top, base      final           +0.10     0.00     +0.05   0         0      n/a
+release 2, top             xeng_top, base      sign-off        +0.109    n/a      +0.045  0         0      n/a
 =========================  ==================  ==============  ========  =======  ======  ========  =====  =========
 
 The sign-off rows give sign-off's own worst slacks over both modes and the three corners, with its max-RC
@@ -66,6 +73,7 @@ the floorplans that its global route called for), top_route_signoff.rst (the top
 and first sign-off run), top_closure.rst (the floorplan for the corner-turn crossings, the top's ECO and its
 second sign-off, with the partition's sign-off 3 on the new testbench), full_signoff.rst (one `make signoff` from a
 clean checkout, and the stricter antenna count), closure_rerun.rst (the fixes of the signed-off layouts' findings and
-the rerun of both levels) and kit_update_eco.rst (the kit update's derived views and ECO). The pictures xeng_part_placed.png and xeng_top_placed.png are
+the rerun of both levels), kit_update_eco.rst (the kit update's derived views and ECO) and release_run.rst (the
+whole `make signoff` from a fresh clone). The pictures xeng_part_placed.png and xeng_top_placed.png are
 drawn by `make pictures` (flow/layout_picture.py) from the last placement of each level, and
 xeng_top_routed.png by `make pictures-final` from the top's final database of the closure rerun.

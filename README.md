@@ -15,27 +15,35 @@ table (doc/design_review.rst).
 
 ## Status
 
-Both levels were rebuilt from the floorplan on with the closure fixes of the run record Closure rerun
-(runs/closure_rerun.rst): diodes and nearby ties at SRAM pins and on nets into the partitions, registers of the
-top's tree kept near their leaf buffers, flow timing read on sign-off's scaled extraction, scan stitching that
-finds synchronizers by their connections, and shared script code. The figures below come from that run, stage by
-stage in the project's build folder on the flow of commit `52203b1`, unless the table names another run. The first
-whole `signoff run` of each level on these layouts passed every group but its record check, since the wire length
-fell by 7% (partition) and 8% (top) and the top's exceptions reached 858 endpoints in place of 846
-(runs/closure_rerun.rst), and the top's levels check, which reads the partition's verdict. Both were recorded again
-with `--record` (runs/signoff.csv). The partition's second whole run gave SIGNOFF PASS (30 groups). The top's
-second run was stopped unfinished for time, so the top has no SIGNOFF PASS on these layouts yet. The stricter
-antenna check passes the partition and fails one gate at the top, which signoff/pending lists.
+The figures below come from the release run (runs/release_run.rst): `make signoff` on a fresh clone with an empty
+build folder and an empty HOME, started on commit `c24df68` and started again in the same clone on commit
+`8413ced`, after the first invocation's top sign-off failed slew on one spine net and the top's ECO was given the
+kit-update ECO's step for slew on extracted wires. Every stage is stamped with a hash of its inputs' contents, so
+the second invocation kept the stages whose inputs were unchanged, ran the top's ECO and everything after it
+again, and ran all four sign-off configurations and every own check again. The clone sat outside the project's
+folder, so sign-off's lock group had nothing to compare there (N/A); `signoff lock` in the project's folder passes.
 
-The kit-update ECO runs on each level's final database of the closure rerun (eco/, `make kit-eco-part`, `make
-kit-eco-top`). Both levels' ECOs ran to their final stage with no banned cell and no slew, capacitance or fanout
-violation left. The partition's ECO sign-off passed every group but its record check, which had no row for it, and
-its run with `--record` then gave SIGNOFF PASS (30 groups). The top's ECO sign-off and part of its own checks were
-stopped unfinished to free the machine.
+- xeng_part: SIGNOFF PASS (29 groups and lock N/A), setup +0.181 ns, hold +0.018 ns.
+- xeng_top: SIGNOFF PASS (30 groups and lock N/A), setup +0.109 ns, hold +0.045 ns.
+- xeng_part after the kit-update ECO: SIGNOFF PASS (30 groups and lock N/A), setup +0.058 ns, hold +0.032 ns.
+- xeng_top after the kit-update ECO: not judged in the release run. Its ECO stage (`kit-eco-top`) was still in its
+  second round at 17:45, after three passes of antenna repair in each round on one net that OpenROAD's check kept
+  marking, so its sign-off and own checks had not started when this README was written. Its `--record` run on the
+  ECO of the top's database before the scan_en fix gave SIGNOFF PASS (31 groups), setup +0.134 ns, hold +0.042 ns,
+  263.0 mW (run record Release run).
+- Own checks: every one passes with its self-test but the stricter antenna check at the top, which marks two
+  gates (322.5 at a partition's scan input, 200.4 at a spine repair buffer; signoff/pending). The kit-update
+  top's own checks had not run in the release run when this README was written.
 
-`make signoff` has not yet been run whole on this commit. It now runs four branches side by side (both levels,
-frozen and after the ECO); the last whole run was on commit `56a4030` (runs/full_signoff.rst), before the closure
-fixes.
+Release 1.0 is therefore not declared, and `signoff run --release` was not run on the top's configurations; it
+passed on both partition configurations as a probe in the project's build folder, on databases byte for byte
+those of the release run (runs/release_run.rst). The antenna fix of commit `c24df68` (a buffer beside a partition
+input on a net at the fanout limit, with the diode on its short net) cleared the closure rerun's gate at 370.6, but
+the new routing marked two others. A third fix, an ECO step that reads the check's report and mends each marked
+gate, was tried on a copy of the release run's top ECO database (`make antenna-eco-top-trial`,
+flow/xeng_top/antenna_eco.tcl): one buffer and three diodes, three nets routed again with no marker, flow timing
+unchanged (+0.10 / +0.05 ns), and the stricter check then found no marker on the whole top. It is not yet a stage
+of the top's chain, so the signed-off top still carries the two gates.
 
 RTL freeze: the RTL was frozen at commit `b2b8321`. One change followed, for a reason from a report: the top's
 sign-off crossings check failed scan chain 3, which ended on a synchronizer's first stage because four synchronizer
@@ -50,55 +58,42 @@ measured outlines are within the die-area goals of the limits (1,926,000 and 11,
 | xeng_part | 3,144.00 x 612.36 | 1,925,259.84 |
 | xeng_top (die) | 4,367.10 x 2,729.44 (1.60:1) | 11,919,737.42 |
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Lanes per partition | 6 or 8, nearest 15,000 instances | 6 (25,316 cells less buffers; 27,760 at 8) | runs/lane_count.rst |
-| Throughput, vector_cycles x lanes | at most 144 | 24 x 6 = 144 | `make bench-top`, test=workload |
-| One-block-set integrations | paced by the dump port | 1,728 cycles a block-set | `make bench-top`, test=lengths |
-| Testbench on RTL, both levels | every run passes | 12 of 12 pass | `make bench` |
-| Line and branch coverage | 90% each | top 100% and 99.6%, partition 100% and 98.9% | `make bench` |
-| Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 95%; top 26 of 30, 18 of 20 | `make mutants-part`, `make mutants-top` |
-| Partition sign-off, both modes | SIGNOFF PASS | PASS, 30 groups (second run, after recording the 7% shorter wire length) | runs/closure_rerun.rst |
-| Partition setup / hold, sign-off | at least 0 | +0.181 ns (func, slow) / +0.018 ns (fast) | runs/closure_rerun.rst |
-| Partition static IR drop | 0.5% of the 2% | 0.11% (1.33 mV) | runs/closure_rerun.rst |
-| Partition DRC, LVS, antennas | clean | 0 markers, pass, 0 | runs/closure_rerun.rst |
-| Antennas, stricter diode count, own script | no gate over 200 | partition 0 markers; top 1 gate at 370.6, listed in signoff/pending | `make antenna-part`, `make antenna-top` |
-| Partition flat timing, own script | no negative slack | func/slow +0.466, fast hold +0.027; shift +4.430 / +0.027 | `make flat-timing-part` |
-| Partition insertion and skew, own script | insertion at most 5.1 ns | 2.737 ns (4.5 ns budget), skew 0.183 ns | `make clock-tree-part` |
-| Hold buffers, own script | under 10% of cell area | partition 202, 0.31% | `make clock-tree-part` |
-| Scan shift, own script | every chain shifts | partition 4 chains of 1,002/1,002/1,002/1,000 | `make scan-shift-part` |
-| Four-state reset, own script | no control output unknown after reset | pass: RTL of both levels, both final netlists | `make reset-x` |
-| Idle standard-cell power, own script | at most 15% of full load | 4.3% (11.4 of 265.4 mW), final netlists and SPEFs of both levels, every cell output annotated; run again alone after a time-out under load | `make idle-power` |
-| Die aspect | 1.6:1 | 4,367.10 x 2,729.44 um, 1.600 | `make check-top` |
-| Partition starting utilization | 52% | 52.2% | `make check-part` |
-| Partition channels | at most 40 um | 39.90 um | `make check-top` |
-| Top clock tree, own script | insertion at most 4.5 ns (5.1 ns with the partition) | clk 3.724 ns, skew 0.584 ns; pclk 0.683 ns, skew 0.087 ns; SRAM lead 1.30 ns (tree stage) | `make clock-tree` |
-| Top registers far from their clock buffer | none over 250 um | 0, farthest 148 um (before: 31, 883 um) | runs/closure_rerun.rst |
-| Partition SRAM clock lead | 0.8 ns on derated arrivals | 0.98 ns; hold at SRAM inputs +0.523 ns slow, +0.251 ns fast (commit `5065889` layout) | runs/closure_rerun.rst |
-| Hold buffers at the top, own script | under 10% of cell area | 1,079, 2.26%; 0.62% over the chip | `make clock-tree` |
-| Top global route | no overflow | 0 overflow, setup +0.02 ns, hold +0.02 ns | runs/closure_rerun.rst |
-| Top detailed route | no marker | 0 markers, 0 antenna nets | runs/closure_rerun.rst |
-| Top sign-off, both modes | SIGNOFF PASS | every group passed but record (wire length, exception endpoints 858 against 846) and levels; recorded again, second run unfinished | runs/closure_rerun.rst |
-| Top power and static IR drop, sign-off | IR drop 0.5% of the 2% | 257.3 mW (221.5 mW macros, partitions included), 0.14% (1.65 mV) | runs/closure_rerun.rst |
-| Top setup / hold, sign-off | at least 0 | +0.039 ns (func, slow) / +0.050 ns (fast) | runs/closure_rerun.rst |
-| Top DRC, LVS, antennas, sign-off | clean | 0 markers, pass, 0 | runs/closure_rerun.rst |
-| Flat timing across both levels, own script | no negative slack | func/slow setup +0.225 ns, fast hold +0.036 ns; shift +2.425 / +0.036 ns | `make flat-timing` |
-| Scan shift at the top, own script | every chain shifts | 4 top chains of 928/925/925/124 and the 16 partition chains pass | `make scan-shift-top` |
-| Clock-path slew | only where the SDC limits it | does not apply: no SDC sets set_max_transition -clock_path | `make clock-tree-part`, `make clock-tree` |
+Targets, frozen design and after the kit-update ECO (runs/kit_update_eco.rst), from the release run unless the
+row names another run:
 
-After the kit-update ECO (run record Kit-update ECO, runs/kit_update_eco.rst):
-
-| Target | Limit | xeng_part | xeng_top | Run |
+| Target | Limit | Frozen | After the kit-update ECO | Run |
 |---|---|---|---|---|
-| Banned cells left | none | 0 (2,983 buf_1 and 2,521 inv_1 swapped) | 0 (1,434 buf_1 and 996 inv_1 swapped) | `make kit-banned` |
-| Sign-off, derived Liberty and rules | SIGNOFF PASS | PASS, 30 groups (run with `--record`) | not run to the end | runs/kit_update_eco.rst |
-| Setup / hold, sign-off | at least 0 | +0.058 ns / +0.032 ns | flow +0.13 ns / +0.04 ns; sign-off not run to the end | runs/kit_update_eco.rst |
-| Power, sign-off | | 54.7 mW | not measured | runs/kit_update_eco.rst |
-| Flat timing, own script | no negative slack | func/slow +0.058, fast hold +0.032 | func/slow +0.058, fast hold +0.042; shift +2.462 / +0.042 (both levels) | `make kit-flat-timing-part`, `make kit-flat-timing` |
-| Insertion and skew, own script | insertion at most 5.1 ns | 2.864 ns, skew 0.235 ns, hold buffers 0.31% | not run (stopped) | `make kit-clock-tree-part`, `make kit-clock-tree` |
-| Scan shift, own script | every chain shifts | 4 chains pass | not run (stopped) | `make kit-scan-shift-part`, `make kit-scan-shift-top` |
-| Antennas, stricter count, own script | no gate over 200 | 0 markers | not run (stopped) | `make kit-antenna-part`, `make kit-antenna-top` |
-| Idle power, four-state reset, floorplan | as frozen | floorplan check passes at both levels, every macro as frozen; idle power and four-state reset not run | | `make kit-idle-power`, `make kit-reset-x`, `make kit-check-final` |
+| Lanes per partition | 6 or 8, nearest 15,000 instances | 6 (25,316 cells less buffers; 27,760 at 8) | same RTL | runs/lane_count.rst |
+| Throughput, vector_cycles x lanes | at most 144 | 24 x 6 = 144 | same RTL; bench passes in each ECO sign-off | `make bench-top`, test=workload |
+| One-block-set integrations | paced by the dump port | 1,728 cycles a block-set | same | `make bench-top`, test=lengths |
+| Testbench on RTL, both levels | every run passes | 12 of 12 pass | same | `make bench` |
+| Line and branch coverage | 90% each | top 100% and 99.6%, partition 100% and 98.9% | same | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 95%; top 26 of 30, 18 of 20 | same | sign-off mutants |
+| Partition sign-off, both modes | SIGNOFF PASS | PASS, 29 groups (lock N/A in the clone) | PASS, 30 groups | release run |
+| Partition setup / hold, sign-off | at least 0 | +0.181 ns (func, slow) / +0.018 ns (fast) | +0.058 / +0.032 ns | release run |
+| Partition power, static IR drop | IR drop 0.5% of the 2% | 53.5 mW, 0.11% (1.33 mV) | 54.7 mW, 0.11% (1.34 mV) | release run |
+| Partition DRC, LVS, antennas, sign-off | clean | 0 markers, pass, 0 | 0 markers, pass, 0 | release run |
+| Top sign-off, both modes | SIGNOFF PASS | PASS, 30 groups (lock N/A in the clone) | not judged in the release run; PASS, 31 groups, on the ECO of the top before the scan_en fix (`--record` run) | release run |
+| Top setup / hold, sign-off | at least 0 | +0.109 ns (func, slow) / +0.045 ns (fast) | +0.134 / +0.042 ns (`--record` run) | release run |
+| Top power and static IR drop, sign-off | IR drop 0.5% of the 2% | 257.3 mW (221.5 mW macros, partitions included), 0.13% (1.61 mV) | 263.0 mW (226.4 mW macros), 0.14% (1.68 mV) (`--record` run) | release run |
+| Top DRC, LVS, antennas, sign-off | clean | 0 markers, pass, 0 | 0 markers, pass, 0 (`--record` run) | release run |
+| Banned cells left | none | not applicable (the frozen partition holds buf_1, which the check's self-test uses) | 2,428 swapped at the top (1,432 buf_1, 996 inv_1) and 5,504 in the partition (2,983 buf_1, 2,521 inv_1); the check itself (kit-banned) had not run in the release run | `make kit-banned` |
+| Antennas, stricter diode count, own script | no gate over 200 | partition 0; top 2 gates, 322.5 and 200.4 (signoff/pending) | partition 0; top not run in the release run | `make antenna-part`, `make antenna-top`, `kit-` twins |
+| Partition flat timing, own script | no negative slack | func/slow +0.466, fast hold +0.027; shift +4.430 / +0.027 | func/slow +0.058, fast hold +0.032; shift +4.510 / +0.032 | `make flat-timing-part` |
+| Flat timing across both levels, own script | no negative slack | func/slow +0.283, fast hold +0.037; shift +2.536 / +0.037 | not run in the release run | `make flat-timing` |
+| Partition insertion and skew, own script | insertion at most 5.1 ns | 2.737 ns (4.5 ns budget), skew 0.183 ns | 2.864 ns, skew 0.235 ns | `make clock-tree-part` |
+| Top clock tree, own script | insertion at most 4.5 ns (5.1 ns with the partition) | clk 3.702 ns, skew 0.589 ns; pclk 0.722 ns, skew 0.065 ns | not run in the release run | `make clock-tree` |
+| Hold buffers, own script | under 10% of cell area | partition 202, 0.31%; top 919, 1.93%; 0.57% over the chip | partition 203, 0.31%; top not run in the release run | `make clock-tree-part`, `make clock-tree` |
+| Scan shift, own script | every chain shifts | partition 4 chains of 1,002/1,002/1,002/1,000; top 4 chains of 928/925/925/124 and the 16 partition chains | partition 4 chains; top not run in the release run | `make scan-shift-part`, `make scan-shift-top` |
+| Four-state reset, own script | no control output unknown after reset | pass: RTL of both levels, both final netlists | not run in the release run | `make reset-x` |
+| Idle standard-cell power, own script | at most 15% of full load | 4.3% (11.4 of 265.4 mW), final netlists and SPEFs of both levels, every cell output annotated | not run in the release run | `make idle-power` |
+| Floorplan check, final layouts | as planned; after the ECO, every macro and pin as frozen | partition 33 of 33, top 56 of 56 | not run in the release run | `make check-final` |
+| Die aspect | 1.6:1 | 4,367.10 x 2,729.44 um, 1.600 | unchanged | `make check-top` |
+| Partition starting utilization | 52% | 52.2% | unchanged | `make check-part` |
+| Partition channels | at most 40 um | 39.90 um | unchanged | `make check-top` |
+| Top registers far from their clock buffer | none over 250 um | 0, farthest 148 um (before: 31, 883 um) | | runs/closure_rerun.rst |
+| Partition SRAM clock lead | 0.8 ns on derated arrivals | 0.98 ns; hold at SRAM inputs +0.523 ns slow, +0.251 ns fast (commit `5065889` layout) | | runs/closure_rerun.rst |
+| Clock-path slew | only where the SDC limits it | does not apply: no SDC sets set_max_transition -clock_path | same | `make clock-tree-part`, `make clock-tree` |
 
 ## Building and testing
 
@@ -107,7 +102,8 @@ The test command, which CI runs through .ci/run, is:
     make ci
 
 It checks that LANES accepts only 6 and 8, runs the reference model's self-checks, runs
-`signoff run --only lock,design,bench,coverage` and the mutants at both levels, takes the partition through synthesis and
+`signoff run --only lock,design,bench,coverage` and the mutants at both levels, takes the partition through
+synthesis and
 global placement (the stages stop on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), synthesizes the top, runs `signoff run --early` on both levels, holds the
 placed partition to the floorplan and scan targets with flow/check_floorplan.tcl, and holds the kit update's
@@ -116,7 +112,8 @@ derived views to the kit's (`kit-views-test`, with its self-test).
 Flow targets, each a hashed stage that runs again only when its inputs' contents change:
 `make place-part`, `cts-part`, `grt-part`, `route-part`, `eco-part`, `final-part`, `gds-part`, `abstract-part`
 for the partition and `place-top`, `cts-top`, `grt-top`, `route-top`, `eco-top`, `final-top`, `gds-top`,
-`abstract-top` for the top. The kit-update ECO has `make kit-views` (the derived Liberty, LEF, extraction rules
+`abstract-top` for the top. `make antenna-eco-top-trial` tries the antenna ECO step on a copy of the top's ECO
+database, from the report of `make antenna-top`, and checks the result (Open items). The kit-update ECO has `make kit-views` (the derived Liberty, LEF, extraction rules
 and wire models in build/kit_update), `kit-eco-part` and `kit-eco-top`, and `make kit-time-frozen` times the
 frozen layouts on the derived rules. `make views` writes the hand-off views of both levels, frozen to
 build/views/LEVEL and after the ECO to build/views/kit_update/LEVEL (GDS, abstract LEF, Liberty for each corner
@@ -130,11 +127,14 @@ idle power (`idle-power`), flat timing across the hierarchy (`flat-timing-part`,
 tree with hold-buffer area (`clock-tree-part`, `clock-tree`) and the kit's antenna deck with the stricter diode
 count (`antenna-part`, `antenna-top`). The same checks run on the ECO's results as `kit-*` targets
 (eco/kit_checks.mk), with `kit-banned`, which fails on any banned cell in an ECO database or netlist and is seen
-to fail on the frozen partition. The four branches run side by side. The last whole run, on commit `56a4030`
-before the ECO existed, took about three hours on eight threads (runs/full_signoff.rst).
+to fail on the frozen partition. The four branches run side by side. The release run's first invocation reached the
+top's sign-off verdict in under four hours on eight flow threads, and its second, which ran the top's ECO and
+everything after it again, took more than 2.5 hours without ending, since the top's kit-update ECO ran two rounds
+of three antenna-repair passes each (runs/release_run.rst).
 
 Tools: the project needs the installed `signoff` command, which is its sign-off, together with
-OpenROAD-flow-scripts ($FLOW_HOME), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and
+OpenROAD-flow-scripts ($FLOW_HOME), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3
+with NumPy, and
 the IHP SG13G2 kit ($PDK_ROOT/ihp-sg13g2). build/ holds every result and is not part of the repository.
 
 ## Layout
@@ -154,27 +154,33 @@ the IHP SG13G2 kit ($PDK_ROOT/ihp-sg13g2). build/ holds every result and is not 
 
 ## Open items
 
-The top has no SIGNOFF PASS on the layouts of this landing yet: its first whole run failed only the record and
-levels checks, the figures were recorded again, and its second run was stopped unfinished for time. The partition
-and the partition's ECO give SIGNOFF PASS; the top's ECO sign-off was not run to the end. signoff/pending lists the
-top's stricter-antenna miss.
+The stricter antenna check fails two gates at the top (signoff/pending), so release 1.0 is not declared and the
+top's release runs were not made. Everything else of the release run passes (runs/release_run.rst). The release
+run was one clone and two invocations of `make signoff`, not one.
 
 What is left:
 
-- `make signoff` has not run whole on this commit, and the release runs (`signoff run --release`) have not been
-  run. The four sign-off configurations were run one by one on stage-by-stage results.
-- The top's setup slack at sign-off fell from +0.062 to +0.039 ns with the rerun. Flat fast-corner hold across
-  both levels is +0.036 ns (it was +0.013 ns before the rerun).
+- The antenna gates: a buffer beside the partition's scan_in[1] pin of u_part2 with diodes on both of its nets, and
+  a diode beside u_spine/wire12693, cleared both in the trial (`make antenna-eco-top-trial`, 0 markers). The
+  step needs to become a stage of the top's chain between its ECO and its final stage, with the gate list
+  committed with its generator or the check run inside the stage; that reruns the top's final stage, its
+  sign-off and own checks, and the top's kit-update ECO. Its split_at_pin repeats the route step's.
+- `signoff run --release` on the four configurations, and the README's release 1.0 section.
+- Repeated script code, left so that the release run's stages keep their results: eco/kit_load.tcl repeats
+  flow/load.tcl's constraint reading, library loop and SPEF divider rewrite; eco/kit_final.tcl repeats
+  flow/final.tcl's net renaming; flow/route_steps.tcl's two SRAM-driver sizing procedures walk the SRAM inputs
+  with the same loop; and eco/kit_eco.tcl holds inline the slew step that flow/extracted_slew.tcl now holds for
+  the top's ECO. Moving them into shared files reruns both levels' flows and both ECOs.
+- The kit-update top's record row in runs/signoff.csv comes from its `--record` run on the ECO of the top's
+  final database before the scan_en fix (SIGNOFF PASS, 31 groups); the release run's figures are within 2% of it.
+- Flat fast-corner hold across both levels is +0.037 ns and the partition's sign-off hold +0.018 ns.
 - The top's repair step after the tree (flow/cts_repair.tcl) times clock wires with Metal4's model while the
   top's tree is built and routed on Metal5 and TopMetal1. The tree stage read -0.56 ns setup after repair, which
   global route repaired.
 - The global router put some top clock nets on Metal3 and Metal4 despite their Metal5 to TopMetal1 range (seen on
   clknet_0_clk, 1,627 um).
 - The new leaf buffers moved the APB registers' taps south. A trial of the tree fix saw pclk's register spread
-  rise from 0.07 to 0.25 ns after routing; in this run the clock-tree check reads a pclk skew of 0.087 ns.
-- The stricter antenna check fails one gate at the top at 370.6 against 200, a hold buffer inside u_part2 behind
-  its scan_en pin, whose top net has the fanout limit of eight loads and so got no diode (signoff/pending, run
-  record Closure rerun). The fix reruns the top from global route.
+  rise from 0.07 to 0.25 ns after routing; in the release run the clock-tree check reads a pclk skew of 0.065 ns.
 - 154 SRAM input pins at the top are on nets that already have eight loads and get no diode, since a diode counts
   as a load against the kit's fanout limit. The stricter deck judges them.
 - The antenna check fails every marker; it does not apply the closing notes' allowance of ratios up to 220. The

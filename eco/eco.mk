@@ -100,10 +100,7 @@ $(KIT_TOP_FINAL): $(KIT_TOP_ECO)
 
 $(KIT_TOP_GDS): $(KIT_TOP_FINAL) $(KIT_PART_GDS)
 	rm -f $(KIT_TOP_DIR)/gds.*
-	cd $(XENG_ROOT) && flow/stream.sh xeng_top $(KIT_TOP_DIR) \
-	  "$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(KIT_PART_DIR)/xeng_part.lef" \
-	  "$(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(KIT_PART_DIR)/6_final.gds" \
-	  > $(KIT_TOP_DIR)/6_stream.log 2>&1 || { tail -n 30 $(KIT_TOP_DIR)/6_stream.log; exit 1; }
+	$(call stream_top,$(KIT_TOP_DIR),$(KIT_PART_DIR))
 	touch $@
 
 $(KIT_TOP_ABSTRACT): $(KIT_TOP_FINAL)

@@ -248,12 +248,15 @@ $(TOP_ABSTRACT): $(TOP_FINAL)
 	$(call stage,xeng_top,flow/abstract.tcl,6_abstract_fast,FLOW_CORNERS=fast)
 	touch $@
 
+# stream_top: the top's run folder and the partition's run folder, whose LEF and GDS it places
+stream_top = cd $(XENG_ROOT) && flow/stream.sh xeng_top $(1) \
+  "$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(2)/xeng_part.lef" \
+  "$(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(2)/6_final.gds" \
+  > $(1)/6_stream.log 2>&1 || { tail -n 30 $(1)/6_stream.log; exit 1; }
+
 $(TOP_GDS): $(TOP_FINAL) $(PART_GDS)
 	rm -f $(TOP_DIR)/gds.*
-	cd $(XENG_ROOT) && flow/stream.sh xeng_top $(TOP_DIR) \
-	  "$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(PART_DIR)/xeng_part.lef" \
-	  "$(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(PART_DIR)/6_final.gds" \
-	  > $(TOP_DIR)/6_stream.log 2>&1 || { tail -n 30 $(TOP_DIR)/6_stream.log; exit 1; }
+	$(call stream_top,$(TOP_DIR),$(PART_DIR))
 	touch $@
 
 # ANTENNA ECO TRIAL
@@ -275,10 +278,7 @@ antenna-eco-top-trial: $(TOP_FINAL) $(PART_GDS) antenna-deck
 	cd $(XENG_ROOT) && $(call stage_env,xeng_top) FLOW_RUN_DIR=$(TOP_TRIAL_DIR) FLOW_FINAL_FROM=5_4_antenna \
 	  openroad -no_init -threads $(FLOW_THREADS) -exit flow/final.tcl > $(TOP_TRIAL_DIR)/6_final.log 2>&1 \
 	  || { tail -n 30 $(TOP_TRIAL_DIR)/6_final.log; exit 1; }
-	cd $(XENG_ROOT) && flow/stream.sh xeng_top $(TOP_TRIAL_DIR) \
-	  "$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(PART_DIR)/xeng_part.lef" \
-	  "$(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(PART_DIR)/6_final.gds" \
-	  > $(TOP_TRIAL_DIR)/6_stream.log 2>&1 || { tail -n 30 $(TOP_TRIAL_DIR)/6_stream.log; exit 1; }
+	$(call stream_top,$(TOP_TRIAL_DIR),$(PART_DIR))
 	$(call antenna_run,antenna_top_trial,$(TOP_TRIAL_DIR)/6_final.gds,xeng_top,$(ANTENNA_DIR)/xeng_top_trial)
 
 check-top: $(TOP_GPL)

@@ -6,7 +6,7 @@
 KIT_DIR := $(XENG_ROOT)/build/kit_update
 KIT_THREADS ?= 4
 KIT_VIEWS_SOURCES := $(wildcard $(XENG_ROOT)/eco/derive_views.py $(XENG_ROOT)/eco/views.mk)
-KIT_SCRIPTS := $(addprefix $(XENG_ROOT)/eco/,kit_load.tcl kit_eco.tcl) $(XENG_ROOT)/flow/route_steps.tcl
+KIT_SCRIPTS := $(addprefix $(XENG_ROOT)/eco/,kit_load.tcl kit_eco.tcl) $(addprefix $(XENG_ROOT)/flow/,route_steps.tcl extracted_slew.tcl)
 
 # kit_stage: level, script, log name and any further environment
 kit_env = FLOW_LEVEL=$(1) FLOW_RUN_DIR=$(KIT_DIR)/$(1) FLOW_THREADS=$(KIT_THREADS) FLOW_BLOCK_DIR=$(KIT_DIR)/xeng_part \

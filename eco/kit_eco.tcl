@@ -1,5 +1,6 @@
 source eco/kit_load.tcl
 source flow/route_steps.tcl
+source flow/extracted_slew.tcl
 
 # KIT UPDATE ECO ON THE SIGNED-OFF DATABASE
 # The first round starts from the signed-off database and the second from the first's result, since the
@@ -89,47 +90,8 @@ size_slow_sram_drivers 0.9 0.5952 0.38
 
 # SLEW ON EXTRACTED WIRES
 # repair_design judges slew on estimated wires and left pins over their limit that the extraction shows, such
-# as a spine gate's 418 um net at 2.66 ns against 2.507. A buffer or inverter behind such a pin goes up one
-# drive step, and any other driver gets a sg13g2_buf_8 beside it for all its loads.
-set stronger [dict create sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16 \
-  sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16]
-utl::teeStringBegin
-report_check_types -max_slew -violators
-set slew_report [utl::teeStringEnd]
-set slew_nets [dict create]
-foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
-  set found [get_pins -quiet $pin]
-  if {$found eq ""} {
-    set found [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $pin]]
-  }
-  if {$found eq ""} {
-    utl::error FLW 203 "the slew report names $pin, which matches no pin"
-  }
-  set net [get_nets -of_objects $found]
-  dict set slew_nets [get_full_name $net] $net
-}
-set slew_fixes 0
-foreach net [dict values $slew_nets] {
-  set name [get_full_name $net]
-  set driver [[sta::sta_to_db_net $net] getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set driver_inst [$driver getInst]
-  set master [[$driver_inst getMaster] getName]
-  if {[dict exists $stronger $master]} {
-    puts "kit: slew on $name, [$driver_inst getName] $master to [dict get $stronger $master]"
-    $driver_inst swapMaster [$db findMaster [dict get $stronger $master]]
-  } else {
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    lassign [$driver getAvgXY] found x y
-    puts "kit: slew on $name, a sg13g2_buf_8 after [$driver_inst getName] $master for [llength $loads] loads"
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list [expr {$x / 1e3}] [expr {$y / 1e3}]] \
-      -buffer_name kit_slew -net_name kit_slew_net
-  }
-  incr slew_fixes
-}
-puts "kit: $slew_fixes nets over their slew limit on extracted wires"
+# as a spine gate's 418 um net at 2.66 ns against 2.507 (flow/extracted_slew.tcl).
+repair_extracted_slew kit
 
 # Pin swaps keep an instance's master, so each instance's connections are kept to find them.
 proc connections {inst} {

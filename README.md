@@ -169,10 +169,16 @@ What is left:
 - Repeated script code, left so that the release run's stages keep their results: eco/kit_load.tcl repeats
   flow/load.tcl's constraint reading, library loop and SPEF divider rewrite; eco/kit_final.tcl repeats
   flow/final.tcl's net renaming; flow/route_steps.tcl's two SRAM-driver sizing procedures walk the SRAM inputs
-  with the same loop; and eco/kit_eco.tcl holds inline the slew step that flow/extracted_slew.tcl now holds for
-  the top's ECO. Moving them into shared files reruns both levels' flows and both ECOs.
+  with the same loop; flow/xeng_top/antenna_eco.tcl repeats the route step's split_at_pin and the top ECO's
+  legalization of new cells and rerouting of their nets. Moving them into shared files reruns both levels' flows
+  and both ECOs.
+- After the release run, the kit-update ECO's step for slew on extracted wires was replaced by a call of the
+  same procedure that the top's ECO uses (flow/extracted_slew.tcl), with the same messages and cell names.
+  Its stamp hashes the scripts, so `make` on the current commit runs both kit-update ECOs again; that rerun has
+  not been made.
 - The kit-update top's record row in runs/signoff.csv comes from its `--record` run on the ECO of the top's
-  final database before the scan_en fix (SIGNOFF PASS, 31 groups); the release run's figures are within 2% of it.
+  final database before the scan_en fix (SIGNOFF PASS, 31 groups). The release run did not judge the kit-update
+  top, so whether its figures stay within 2% of that row is not known.
 - Flat fast-corner hold across both levels is +0.037 ns and the partition's sign-off hold +0.018 ns.
 - The top's repair step after the tree (flow/cts_repair.tcl) times clock wires with Metal4's model while the
   top's tree is built and routed on Metal5 and TopMetal1. The tree stage read -0.56 ns setup after repair, which

@@ -58,7 +58,7 @@ check-gpl-part:
 # has run. Every check runs whatever the others give, and the target fails if any of them failed.
 PART_CHECKS := scan-shift-part scan-shift-selftest flat-timing-part flat-timing-selftest clock-tree-part clock-tree-selftest \
   antenna-part antenna-selftest
-TOP_CHECKS := check-final check-floorplan-selftest scan-shift-top reset-x reset-x-selftest idle-power idle-power-selftest \
+TOP_CHECKS := check-final check-floorplan-selftest antenna-eco-selftest scan-shift-top reset-x reset-x-selftest idle-power idle-power-selftest \
   flat-timing clock-tree
 KIT_PART_CHECKS := kit-views-test kit-views-selftest kit-scan-shift-part kit-flat-timing-part kit-clock-tree-part \
   kit-antenna-part
@@ -66,6 +66,8 @@ KIT_TOP_CHECKS := kit-banned kit-banned-selftest kit-check-final kit-check-floor
   kit-idle-power kit-flat-timing kit-clock-tree
 OWN_CHECKS := $(PART_CHECKS) $(TOP_CHECKS) antenna-top
 SIGNOFF_JOBS ?= 8
+# SIGNOFF_FLAGS=--release judges every level with the release bars (make signoff SIGNOFF_FLAGS=--release).
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-part-branch signoff-top-branch signoff-kit-part-branch signoff-kit-top-branch signoff-kit-part signoff-kit-top
 signoff:
@@ -107,16 +109,16 @@ signoff-kit-top-branch: views-kit
 	exit $$status
 
 signoff-part:
-	$(SIGNOFF) signoff/xeng_part.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) signoff/xeng_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	$(SIGNOFF) signoff/xeng_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) signoff/xeng_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-kit-part:
-	$(SIGNOFF) signoff/xeng_part_kit_update.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) signoff/xeng_part_kit_update.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-kit-top:
-	$(SIGNOFF) signoff/xeng_top_kit_update.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) signoff/xeng_top_kit_update.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 own-checks:
 	status=0; \

@@ -4,15 +4,18 @@
 # of what it reads change.
 .PHONY: kit-eco kit-eco-part kit-eco-top
 KIT_DIR := $(XENG_ROOT)/build/kit_update
-KIT_THREADS ?= 4
+# The partition's ECO runs beside the top's flow on four threads; the top's, the longest stage of the run, on
+# eight, beside the frozen top's sign-off.
+KIT_THREADS_xeng_part ?= 4
+KIT_THREADS_xeng_top ?= 8
 KIT_VIEWS_SOURCES := $(wildcard $(XENG_ROOT)/eco/derive_views.py $(XENG_ROOT)/eco/views.mk)
-KIT_SCRIPTS := $(addprefix $(XENG_ROOT)/eco/,kit_load.tcl kit_eco.tcl) $(addprefix $(XENG_ROOT)/flow/,route_steps.tcl extracted_slew.tcl)
+KIT_SCRIPTS := $(addprefix $(XENG_ROOT)/eco/,kit_load.tcl kit_eco.tcl) $(addprefix $(XENG_ROOT)/flow/,route_steps.tcl extracted_slew.tcl eco_steps.tcl)
 
 # kit_stage: level, script, log name and any further environment
-kit_env = FLOW_LEVEL=$(1) FLOW_RUN_DIR=$(KIT_DIR)/$(1) FLOW_THREADS=$(KIT_THREADS) FLOW_BLOCK_DIR=$(KIT_DIR)/xeng_part \
+kit_env = FLOW_LEVEL=$(1) FLOW_RUN_DIR=$(KIT_DIR)/$(1) FLOW_THREADS=$(KIT_THREADS_$(1)) FLOW_BLOCK_DIR=$(KIT_DIR)/xeng_part \
   KIT_VIEW_DIR=$(KIT_DIR) KIT_START=$(FLOW_BUILD)/$(1)/$(FLOW_VARIANT)/6_final.odb FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
 kit_stage = cd $(XENG_ROOT) && $(4) $(call kit_env,$(1)) \
-  openroad -no_init -threads $(KIT_THREADS) -exit $(2) > $(KIT_DIR)/$(1)/$(3).log 2>&1 \
+  openroad -no_init -threads $(KIT_THREADS_$(1)) -exit $(2) > $(KIT_DIR)/$(1)/$(3).log 2>&1 \
   || { tail -n 30 $(KIT_DIR)/$(1)/$(3).log; exit 1; }
 
 # kit_synth: level. The synthesized netlist with each banned cell replaced as the ECO replaces it, for

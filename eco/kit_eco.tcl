@@ -1,6 +1,7 @@
 source eco/kit_load.tcl
 source flow/route_steps.tcl
 source flow/extracted_slew.tcl
+source flow/eco_steps.tcl
 
 # KIT UPDATE ECO ON THE SIGNED-OFF DATABASE
 # The first round starts from the signed-off database and the second from the first's result, since the
@@ -113,49 +114,24 @@ repair_timing -setup -repair_tns 100 -setup_margin 0.05 -skip_buffering
 repair_timing -hold -hold_margin 0.04
 
 # LEGALIZATION
-# Cells that are unchanged stay locked, so only swapped, new and resized cells move.
-set locked {}
-set changed {}
-set added [dict create]
-foreach inst [$block getInsts] {
+# Cells that are unchanged, in master and connections, stay locked, so only swapped, new and resized cells move.
+set changed [legalize_changed {{inst} {
   set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq $master
-      && [dict get $connected $name] eq [connections $inst]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-    continue
+  expr {[dict exists $::placed $name] && [dict get $::placed $name] eq [[$inst getMaster] getName]
+    && [dict get $::connected $name] eq [connections $inst]}
+}}]
+set added [dict create]
+foreach inst $changed {
+  if {![dict exists $placed [$inst getName]]} {
+    dict incr added [[$inst getMaster] getName]
   }
-  lappend changed $inst
-  if {![dict exists $placed $name]} {
-    dict incr added $master
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
 }
 dict for {master count} $added {
   puts [format "kit: %-22s %6d added" $master $count]
 }
-
-set rerouted [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    dict set rerouted [$net getName] 1
-  }
-}
+set rerouted [unroute_nets $changed {SIGNAL CLOCK}]
 global_route -end_incremental
-puts "kit: [llength $changed] cells swapped, new or resized, [dict size $rerouted] nets to route again"
+puts "kit: [llength $changed] cells swapped, new or resized, [llength $rerouted] nets to route again"
 if {[llength $changed] == 0} {
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect

@@ -37,7 +37,7 @@ check = cd $(XENG_ROOT) && $(call stage_env,$(1)) FLOW_CHECK_STAGE=$(CHECK_STAGE
 
 .PHONY: synth-part floorplan-part gpl-part place-part cts-part grt-part route-part final-part gds-part abstract-part check-part
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-.PHONY: synth-top floorplan-top gpl-top place-top cts-top grt-top route-top eco-top final-top gds-top abstract-top check-top
+.PHONY: synth-top floorplan-top gpl-top place-top cts-top grt-top route-top eco-top antenna-eco-top final-top gds-top abstract-top check-top
 
 # PARTITION
 PART_DIR := $(FLOW_BUILD)/xeng_part/$(FLOW_VARIANT)
@@ -159,10 +159,12 @@ TOP_PDN := $(TOP_DIR)/pdn.$(call stage_hash,$(TOP_SCAN),$(addprefix $(XENG_ROOT)
 TOP_GPL := $(TOP_DIR)/gpl.$(call stage_hash,$(TOP_PDN),$(addprefix $(XENG_ROOT)/flow/,global_place.tcl scan_stitch.tcl))
 TOP_DPL := $(TOP_DIR)/dpl.$(call stage_hash,$(TOP_GPL),$(XENG_ROOT)/flow/detail_place.tcl)
 TOP_CTS := $(TOP_DIR)/cts.$(call stage_hash,$(TOP_DPL),$(addprefix $(XENG_ROOT)/flow/,tree.tcl xeng_top/cts.tcl cts_repair.tcl))
-TOP_GRT := $(TOP_DIR)/grt.$(call stage_hash,$(TOP_CTS),$(addprefix $(XENG_ROOT)/flow/,route_steps.tcl xeng_top/route.tcl))
-TOP_ROUTE := $(TOP_DIR)/route.$(call stage_hash,$(TOP_GRT),$(addprefix $(XENG_ROOT)/flow/,route_steps.tcl xeng_top/route.tcl))
-TOP_ECO := $(TOP_DIR)/eco.$(call stage_hash,$(TOP_ROUTE),$(addprefix $(XENG_ROOT)/flow/,route_steps.tcl extracted_slew.tcl xeng_top/eco.tcl))
-TOP_FINAL := $(TOP_DIR)/final.$(call stage_hash,$(TOP_ECO),$(XENG_ROOT)/flow/final.tcl)
+TOP_GRT := $(TOP_DIR)/grt.$(call stage_hash,$(TOP_CTS),$(addprefix $(XENG_ROOT)/flow/,route_steps.tcl eco_steps.tcl xeng_top/route.tcl))
+TOP_ROUTE := $(TOP_DIR)/route.$(call stage_hash,$(TOP_GRT),$(addprefix $(XENG_ROOT)/flow/,route_steps.tcl eco_steps.tcl xeng_top/route.tcl))
+TOP_ECO := $(TOP_DIR)/eco.$(call stage_hash,$(TOP_ROUTE),$(addprefix $(XENG_ROOT)/flow/,route_steps.tcl extracted_slew.tcl eco_steps.tcl xeng_top/eco.tcl))
+TOP_ANTENNA_GATES := $(XENG_ROOT)/flow/xeng_top/antenna_gates.txt
+TOP_ANTENNA := $(TOP_DIR)/antenna.$(call stage_hash,$(TOP_ECO),$(addprefix $(XENG_ROOT)/flow/,route_steps.tcl eco_steps.tcl xeng_top/antenna_eco.tcl) $(TOP_ANTENNA_GATES))
+TOP_FINAL := $(TOP_DIR)/final.$(call stage_hash,$(TOP_ANTENNA),$(XENG_ROOT)/flow/final.tcl)
 TOP_ABSTRACT := $(TOP_DIR)/abstract.$(call stage_hash,$(TOP_FINAL),$(XENG_ROOT)/flow/abstract.tcl)
 TOP_GDS := $(TOP_DIR)/gds.$(call stage_hash,$(TOP_FINAL) $(PART_GDS),$(XENG_ROOT)/flow/stream.sh)
 
@@ -174,6 +176,7 @@ cts-top: $(TOP_CTS)
 grt-top: $(TOP_GRT)
 route-top: $(TOP_ROUTE)
 eco-top: $(TOP_ECO)
+antenna-eco-top: $(TOP_ANTENNA)
 final-top: $(TOP_FINAL)
 gds-top: $(TOP_GDS)
 abstract-top: $(TOP_ABSTRACT)
@@ -236,9 +239,15 @@ $(TOP_ECO): $(TOP_ROUTE)
 	$(call stage,xeng_top,flow/xeng_top/eco.tcl,5_3_eco,FLOW_ECO=repair)
 	touch $@
 
-$(TOP_FINAL): $(TOP_ECO)
+# The gates that the stricter antenna check marks on the ECO's layout are mended from their committed list.
+$(TOP_ANTENNA): $(TOP_ECO)
+	rm -f $(TOP_DIR)/antenna.*
+	$(call stage,xeng_top,flow/xeng_top/antenna_eco.tcl,5_4_antenna,ANTENNA_GATES=$(TOP_ANTENNA_GATES))
+	touch $@
+
+$(TOP_FINAL): $(TOP_ANTENNA)
 	rm -f $(TOP_DIR)/final.*
-	$(call stage,xeng_top,flow/final.tcl,6_final,FLOW_FINAL_FROM=5_3_eco)
+	$(call stage,xeng_top,flow/final.tcl,6_final,FLOW_FINAL_FROM=5_4_antenna)
 	touch $@
 
 $(TOP_ABSTRACT): $(TOP_FINAL)
@@ -259,27 +268,45 @@ $(TOP_GDS): $(TOP_FINAL) $(PART_GDS)
 	$(call stream_top,$(TOP_DIR),$(PART_DIR))
 	touch $@
 
-# ANTENNA ECO TRIAL
-# The stricter antenna check's report of the top (make antenna-top) names the gates to mend. This target mends
-# them on a copy of the top's ECO database (flow/xeng_top/antenna_eco.tcl), takes the copy through the final
-# stage and GDS in build/flow/xeng_top/antenna_trial, and runs the check on it there. It is a trial: the top's
-# chain of stages does not include it yet (README, open items).
-TOP_TRIAL_DIR := $(FLOW_BUILD)/xeng_top/antenna_trial
-.PHONY: antenna-eco-top-trial
-antenna-eco-top-trial: $(TOP_FINAL) $(PART_GDS) antenna-deck
-	test -s $(XENG_ROOT)/build/checks/antenna/xeng_top/antenna.rpt || \
-	  { echo "antenna-eco-top-trial: make antenna-top has written no report"; exit 1; }
-	rm -rf $(TOP_TRIAL_DIR) && mkdir -p $(TOP_TRIAL_DIR)
-	cp $(TOP_DIR)/5_3_eco.odb $(TOP_TRIAL_DIR)/
-	cp $(XENG_ROOT)/build/checks/antenna/xeng_top/antenna.rpt $(TOP_TRIAL_DIR)/antenna_in.rpt
-	cd $(XENG_ROOT) && $(call stage_env,xeng_top) FLOW_RUN_DIR=$(TOP_TRIAL_DIR) ANTENNA_REPORT=$(TOP_TRIAL_DIR)/antenna_in.rpt \
-	  openroad -no_init -threads $(FLOW_THREADS) -exit flow/xeng_top/antenna_eco.tcl > $(TOP_TRIAL_DIR)/5_4_antenna.log 2>&1 \
-	  || { tail -n 30 $(TOP_TRIAL_DIR)/5_4_antenna.log; exit 1; }
-	cd $(XENG_ROOT) && $(call stage_env,xeng_top) FLOW_RUN_DIR=$(TOP_TRIAL_DIR) FLOW_FINAL_FROM=5_4_antenna \
-	  openroad -no_init -threads $(FLOW_THREADS) -exit flow/final.tcl > $(TOP_TRIAL_DIR)/6_final.log 2>&1 \
-	  || { tail -n 30 $(TOP_TRIAL_DIR)/6_final.log; exit 1; }
-	$(call stream_top,$(TOP_TRIAL_DIR),$(PART_DIR))
-	$(call antenna_run,antenna_top_trial,$(TOP_TRIAL_DIR)/6_final.gds,xeng_top,$(ANTENNA_DIR)/xeng_top_trial)
+# ANTENNA GATE LIST
+# The antenna ECO stage mends the gates listed in flow/xeng_top/antenna_gates.txt. This target writes that list
+# again, for when a stage before the antenna ECO has changed and the stage stops on the list's SHA-256 of the ECO
+# database: it takes the ECO database through the final stage and GDS in build/flow/xeng_top/antenna_gates, runs
+# the stricter antenna check there (which fails when it marks a gate) and writes the list from its report. The
+# new list is committed with the change that made it.
+TOP_GATES_DIR := $(FLOW_BUILD)/xeng_top/antenna_gates
+.PHONY: antenna-gates-top antenna-eco-selftest
+antenna-gates-top: $(TOP_ECO) $(PART_GDS) antenna-deck
+	rm -rf $(TOP_GATES_DIR) && mkdir -p $(TOP_GATES_DIR)
+	cp $(TOP_DIR)/5_3_eco.odb $(TOP_GATES_DIR)/
+	cd $(XENG_ROOT) && $(call stage_env,xeng_top) FLOW_RUN_DIR=$(TOP_GATES_DIR) FLOW_FINAL_FROM=5_3_eco \
+	  openroad -no_init -threads $(FLOW_THREADS) -exit flow/final.tcl > $(TOP_GATES_DIR)/6_final.log 2>&1 \
+	  || { tail -n 30 $(TOP_GATES_DIR)/6_final.log; exit 1; }
+	$(call stream_top,$(TOP_GATES_DIR),$(PART_DIR))
+	$(call antenna_run,antenna_top_eco,$(TOP_GATES_DIR)/6_final.gds,xeng_top,$(TOP_GATES_DIR)/antenna) || true
+	cd $(XENG_ROOT) && python3 flow/xeng_top/antenna_gates.py --report $(TOP_GATES_DIR)/antenna/antenna.rpt \
+	  --start $(TOP_DIR)/5_3_eco.odb --out flow/xeng_top/antenna_gates.txt --source "make antenna-gates-top"
+
+# The stage must stop on a list made from another ECO database, on a line it cannot read, and on a gate that the
+# database does not hold; each case is a copy of the committed list with one change, run on the ECO database.
+ANTENNA_ECO_SELFTEST_DIR := $(FLOW_BUILD)/xeng_top/antenna_selftest
+antenna-eco-selftest: $(TOP_ECO)
+	rm -rf $(ANTENNA_ECO_SELFTEST_DIR) && mkdir -p $(ANTENNA_ECO_SELFTEST_DIR)
+	ln -s $(TOP_DIR)/5_3_eco.odb $(ANTENNA_ECO_SELFTEST_DIR)/5_3_eco.odb
+	sed -E 's/^start [0-9a-f]{64}$$/start $(shell printf '0%.0s' $$(seq 64))/' $(TOP_ANTENNA_GATES) > $(ANTENNA_ECO_SELFTEST_DIR)/stale.txt
+	sed '$$a gate u_spine/wire12693 A' $(TOP_ANTENNA_GATES) > $(ANTENNA_ECO_SELFTEST_DIR)/unreadable.txt
+	sed '$$a gate u_spine/no_such_cell A 250.0' $(TOP_ANTENNA_GATES) > $(ANTENNA_ECO_SELFTEST_DIR)/missing.txt
+	@cd $(XENG_ROOT) && for case in stale:FLW-0209 unreadable:FLW-0208 missing:FLW-0207; do \
+	  name=$${case%%:*}; code=$${case##*:}; \
+	  $(call stage_env,xeng_top) FLOW_RUN_DIR=$(ANTENNA_ECO_SELFTEST_DIR) ANTENNA_GATES=$(ANTENNA_ECO_SELFTEST_DIR)/$$name.txt \
+	    openroad -no_init -threads $(FLOW_THREADS) -exit flow/xeng_top/antenna_eco.tcl > $(ANTENNA_ECO_SELFTEST_DIR)/$$name.log 2>&1 \
+	    && { echo "FAIL antenna_eco_selftest: the stage ran on the $$name list"; exit 1; }; \
+	  grep -q "$$code" $(ANTENNA_ECO_SELFTEST_DIR)/$$name.log \
+	    || { echo "FAIL antenna_eco_selftest: the $$name list did not stop the stage with $$code"; exit 1; }; \
+	  echo "$$name: stopped with $$code"; \
+	done; \
+	test ! -e $(ANTENNA_ECO_SELFTEST_DIR)/5_4_antenna.odb || { echo "FAIL antenna_eco_selftest: a database was written"; exit 1; }; \
+	echo "PASS antenna_eco_selftest: the stage stops on a stale, an unreadable and a wrong gate list"
 
 check-top: $(TOP_GPL)
 	$(call check,xeng_top)

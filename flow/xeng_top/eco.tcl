@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/route_steps.tcl
 source flow/extracted_slew.tcl
+source flow/eco_steps.tcl
 
 # ECO ON THE ROUTED DATABASE
 # The last hold and slew misses are repaired on OpenRCX parasitics of the routed top. Cells already in place
@@ -55,38 +56,12 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 
 # LEGALIZATION
-set locked {}
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set rerouted {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      lappend rerouted $net
-    }
-  }
-}
-set rerouted [lsort -unique $rerouted]
-foreach net $rerouted {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+# Cells in place with their master unchanged stay locked; only the nets of new and resized cells are routed
+# again.
+set changed [legalize_changed {{inst} {
+  expr {[dict exists $::placed [$inst getName]] && [dict get $::placed [$inst getName]] eq [[$inst getMaster] getName]}
+}}]
+set rerouted [unroute_nets $changed SIGNAL]
 global_route -end_incremental
 puts "eco: [llength $changed] cells new or resized, [llength $rerouted] nets to route again"
 

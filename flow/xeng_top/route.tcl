@@ -1,28 +1,6 @@
 source flow/load.tcl
 source flow/route_steps.tcl
-
-# A buffer of the given master beside a partition's input pin takes over the pin from its net, so that the pin's
-# new net has one load. The buffer is placed at the pin and the legalizer moves it to the nearest free site.
-# Returns the new net.
-proc split_at_pin {name iterm master} {
-  set block [ord::get_db_block]
-  set old_net [$iterm getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set new_net [odb::dbNet_create $block ${name}_net]
-  $iterm disconnect
-  $iterm connect $new_net
-  foreach pin [$buffer getITerms] {
-    if {[$pin isInputSignal]} {
-      $pin connect $old_net
-    } elseif {[$pin isOutputSignal]} {
-      $pin connect $new_net
-    }
-  }
-  lassign [$iterm getAvgXY] found x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $new_net
-}
+source flow/eco_steps.tcl
 
 # FLOW_ROUTE picks the step: global routing with antenna repair, or detailed routing.
 set step $::env(FLOW_ROUTE)
@@ -102,7 +80,7 @@ if {$step eq "global"} {
         lassign [$target getAvgXY] found x y
         set placed [place_diode partition_antenna_$diodes $net $x $y]
         if {!$placed && $target eq $iterm && [$iterm isInputSignal]} {
-          set net [split_at_pin partition_split_$splits $iterm sg13g2_buf_2]
+          set net [lindex [split_at_pin partition_split_$splits $iterm sg13g2_buf_2] 1]
           incr splits
           set placed [place_diode partition_antenna_$diodes $net $x $y]
         }

@@ -112,8 +112,11 @@ derived views to the kit's (`kit-views-test`, with its self-test).
 Flow targets, each a hashed stage that runs again only when its inputs' contents change:
 `make place-part`, `cts-part`, `grt-part`, `route-part`, `eco-part`, `final-part`, `gds-part`, `abstract-part`
 for the partition and `place-top`, `cts-top`, `grt-top`, `route-top`, `eco-top`, `final-top`, `gds-top`,
-`abstract-top` for the top. `make antenna-eco-top-trial` tries the antenna ECO step on a copy of the top's ECO
-database, from the report of `make antenna-top`, and checks the result (Open items). The kit-update ECO has `make kit-views` (the derived Liberty, LEF, extraction rules
+`abstract-top` for the top, whose chain runs `eco-top`, then `antenna-eco-top`, then `final-top`. The antenna
+ECO stage mends the gates listed in flow/xeng_top/antenna_gates.txt, which `make antenna-gates-top` writes from
+the stricter antenna check's report on the ECO's layout; the list names the SHA-256 of the ECO database that it
+was made from, and the stage stops on any other (`make antenna-eco-selftest` sees it stop on a stale, an
+unreadable and a wrong list). The kit-update ECO has `make kit-views` (the derived Liberty, LEF, extraction rules
 and wire models in build/kit_update), `kit-eco-part` and `kit-eco-top`, and `make kit-time-frozen` times the
 frozen layouts on the derived rules. `make views` writes the hand-off views of both levels, frozen to
 build/views/LEVEL and after the ECO to build/views/kit_update/LEVEL (GDS, abstract LEF, Liberty for each corner
@@ -160,18 +163,16 @@ run was one clone and two invocations of `make signoff`, not one.
 
 What is left:
 
-- The antenna gates: a buffer beside the partition's scan_in[1] pin of u_part2 with diodes on both of its nets, and
-  a diode beside u_spine/wire12693, cleared both in the trial (`make antenna-eco-top-trial`, 0 markers). The
-  step needs to become a stage of the top's chain between its ECO and its final stage, with the gate list
-  committed with its generator or the check run inside the stage; that reruns the top's final stage, its
-  sign-off and own checks, and the top's kit-update ECO. Its split_at_pin repeats the route step's.
+- The antenna gates: the antenna ECO is now a stage of the top's chain between its ECO and its final stage
+  (`antenna-eco-top`), from a committed gate list made from the release run's report. It has not yet been run
+  within `make signoff`.
 - `signoff run --release` on the four configurations, and the README's release 1.0 section.
 - Repeated script code, left so that the release run's stages keep their results: eco/kit_load.tcl repeats
   flow/load.tcl's constraint reading, library loop and SPEF divider rewrite; eco/kit_final.tcl repeats
   flow/final.tcl's net renaming; flow/route_steps.tcl's two SRAM-driver sizing procedures walk the SRAM inputs
-  with the same loop; flow/xeng_top/antenna_eco.tcl repeats the route step's split_at_pin and the top ECO's
-  legalization of new cells and rerouting of their nets. Moving them into shared files reruns both levels' flows
-  and both ECOs.
+  with the same loop. The partition's ECO (flow/eco.tcl) keeps its own legalization of resized buffers. The
+  route step's split_at_pin and the legalization and unrouting of changed cells in the top's ECO, the antenna
+  ECO and the kit-update ECO are now in flow/eco_steps.tcl.
 - After the release run, the kit-update ECO's step for slew on extracted wires was replaced by a call of the
   same procedure that the top's ECO uses (flow/extracted_slew.tcl), with the same messages and cell names.
   Its stamp hashes the scripts, so `make` on the current commit runs both kit-update ECOs again; that rerun has

@@ -271,7 +271,7 @@ $(TOP_GDS): $(TOP_FINAL) $(PART_GDS)
 # ANTENNA GATE LIST
 # The antenna ECO stage mends the gates listed in flow/xeng_top/antenna_gates.txt. This target writes that list
 # again, for when a stage before the antenna ECO has changed and the stage stops on the list's SHA-256 of the ECO
-# database: it takes the ECO database through the final stage and GDS in build/flow/xeng_top/antenna_gates, runs
+# database's DEF: it takes the ECO database through the final stage and GDS in build/flow/xeng_top/antenna_gates, runs
 # the stricter antenna check there (which fails when it marks a gate) and writes the list from its report. The
 # new list is committed with the change that made it.
 TOP_GATES_DIR := $(FLOW_BUILD)/xeng_top/antenna_gates
@@ -284,8 +284,10 @@ antenna-gates-top: $(TOP_ECO) $(PART_GDS) antenna-deck
 	  || { tail -n 30 $(TOP_GATES_DIR)/6_final.log; exit 1; }
 	$(call stream_top,$(TOP_GATES_DIR),$(PART_DIR))
 	$(call antenna_run,antenna_top_eco,$(TOP_GATES_DIR)/6_final.gds,xeng_top,$(TOP_GATES_DIR)/antenna) || true
+	echo "read_db $(TOP_DIR)/5_3_eco.odb; write_def $(TOP_GATES_DIR)/5_3_eco.def" > $(TOP_GATES_DIR)/start_def.tcl
+	openroad -no_init -exit $(TOP_GATES_DIR)/start_def.tcl > $(TOP_GATES_DIR)/start_def.log 2>&1
 	cd $(XENG_ROOT) && python3 flow/xeng_top/antenna_gates.py --report $(TOP_GATES_DIR)/antenna/antenna.rpt \
-	  --start $(TOP_DIR)/5_3_eco.odb --out flow/xeng_top/antenna_gates.txt --source "make antenna-gates-top"
+	  --start $(TOP_GATES_DIR)/5_3_eco.def --out flow/xeng_top/antenna_gates.txt --source "make antenna-gates-top"
 
 # The stage must stop on a list made from another ECO database, on a line it cannot read, and on a gate that the
 # database does not hold; each case is a copy of the committed list with one change, run on the ECO database.

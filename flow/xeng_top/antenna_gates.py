@@ -2,8 +2,9 @@
 """Writes the gate list of the top's antenna ECO (flow/xeng_top/antenna_gates.txt).
 
 Reads the report of the stricter antenna check (checks/antenna/report.py) on a layout streamed from the top's
-ECO database, and writes each marked gate with its pin and ratio, and the SHA-256 of that ECO database, which
-the antenna ECO stage (flow/xeng_top/antenna_eco.tcl) compares with the database that it starts from. Any line
+ECO database, and writes each marked gate with its pin and ratio, and the SHA-256 of that ECO database's DEF,
+which the antenna ECO stage (flow/xeng_top/antenna_eco.tcl) compares with that of the database that it starts
+from. Any line
 of the report that it cannot read stops it, as does a report that ends with neither PASS nor FAIL.
 """
 import argparse
@@ -47,7 +48,7 @@ def read_report(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", required=True, help="antenna.rpt of the stricter antenna check")
-    parser.add_argument("--start", required=True, help="the ECO database (5_3_eco.odb) the layout came from")
+    parser.add_argument("--start", required=True, help="the DEF of the ECO database (5_3_eco.odb) the layout came from")
     parser.add_argument("--out", required=True)
     parser.add_argument("--source", default="", help="where the report came from, for the list's header")
     args = parser.parse_args()

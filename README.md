@@ -114,7 +114,7 @@ Flow targets, each a hashed stage that runs again only when its inputs' contents
 for the partition and `place-top`, `cts-top`, `grt-top`, `route-top`, `eco-top`, `final-top`, `gds-top`,
 `abstract-top` for the top, whose chain runs `eco-top`, then `antenna-eco-top`, then `final-top`. The antenna
 ECO stage mends the gates listed in flow/xeng_top/antenna_gates.txt, which `make antenna-gates-top` writes from
-the stricter antenna check's report on the ECO's layout; the list names the SHA-256 of the ECO database that it
+the stricter antenna check's report on the ECO's layout; the list names the SHA-256 of the DEF of the ECO database that it
 was made from, and the stage stops on any other (`make antenna-eco-selftest` sees it stop on a stale, an
 unreadable and a wrong list). The kit-update ECO has `make kit-views` (the derived Liberty, LEF, extraction rules
 and wire models in build/kit_update), `kit-eco-part` and `kit-eco-top`, and `make kit-time-frozen` times the

@@ -3,8 +3,8 @@ Hokiva-XENG design review
 
 Rows 1 to 13 are the findings of the design review of the plan, made before any design work from the statement
 of work and the plan alone. Rows 14 to 16 come from a second review of the fixed plan, row 17 from the top's
-first floorplans, rows 18 to 23 from a read of the signed-off layouts and their reports, and row 24 from the
-release run. The fixes of rows 1 to 16 are in the Hokiva-XENG plan or the Hokiva-XENG interface.
+first floorplans, rows 18 to 23 from a read of the signed-off layouts and their reports, rows 24 and 25 from the
+release run, and row 26 from the release 1.0 run. The fixes of rows 1 to 16 are in the Hokiva-XENG plan or the Hokiva-XENG interface.
 
 Runs marked planned do not exist yet and are due with the first full pass of the flow.
 
@@ -214,3 +214,25 @@ Runs marked planned do not exist yet and are due with the first full pass of the
        inverter goes up one drive step, any other driver gets a sg13g2_buf_8 beside it), as the kit-update ECO
        does. Here an sg13g2_buf_8 went in after the o21ai_1.
      - top sign-off, electrical check; run record Release run
+   * - 25
+     - After the scan_en fix the stricter antenna check marked two new gates at the top in the release run: 322.5
+       at u_part2's input buffer of scan_in[1], whose top net runs 390 um to the pin and has its diode 21 um from
+       the pin, and 200.4 at a spine repair buffer 472 um from its driver. OpenROAD's antenna check passed both.
+     - high
+     - An antenna ECO stage between the top's ECO and its final stage (flow/xeng_top/antenna_eco.tcl) mends the
+       gates of a committed list written from the check's report: a sg13g2_buf_2 beside the partition pin with
+       a diode on each of its nets, and a diode beside the spine buffer. The list names the SHA-256 of the ECO
+       database's DEF, and the stage stops on another database, an unreadable line or a missing gate.
+     - `make antenna-top` (0 markers in the release 1.0 run), `make antenna-eco-selftest`; run records Release
+       run and Release 1.0 run
+   * - 26
+     - In the release 1.0 run the top's kit-update ECO stopped at its final stage on a net with ten loads, four of
+       them antenna diodes that OpenROAD's repair_antennas put in over three passes without clearing the net,
+       and its flow timing read setup -0.08 ns at slow on a dump path that its second round had judged at
+       +0.05 ns on estimated wires before rerouting.
+     - high
+     - The kit-update ECO runs up to four rounds; each round after the first times the last result on its own
+       extraction and repairs only where setup, hold, slew, capacitance or fanout misses. A new diode that takes
+       its net over 8 loads is taken out before routing, and the antenna passes end at one that adds no diode.
+     - `make kit-eco-top`, its final stage's check (FLW-0204) and the kit-update top's sign-off: not yet run to
+       their end with the fix (signoff/pending); run record Release 1.0 run

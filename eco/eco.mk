@@ -18,6 +18,19 @@ kit_stage = cd $(XENG_ROOT) && $(4) $(call kit_env,$(1)) \
   openroad -no_init -threads $(KIT_THREADS_$(1)) -exit $(2) > $(KIT_DIR)/$(1)/$(3).log 2>&1 \
   || { tail -n 30 $(KIT_DIR)/$(1)/$(3).log; exit 1; }
 
+# kit_rounds: level. Each round extracts the last result in a session of its own, then repairs and routes in a
+# second. The first round always repairs, as it swaps the banned cells; each later round repairs only where its
+# extraction shows a miss (eco/kit_eco.tcl, VERDICT), and the rounds end at the first without one or after the
+# fourth. The final stage starts from the last round that repaired.
+kit_rounds = \
+  $(call kit_stage,$(1),eco/kit_eco.tcl,kit_extract_1,KIT_ECO=extract KIT_ROUND=1) && \
+  $(call kit_stage,$(1),eco/kit_eco.tcl,kit_eco_1,KIT_ECO=repair KIT_ROUND=1) && \
+  for round in 2 3 4; do \
+    ($(call kit_stage,$(1),eco/kit_eco.tcl,kit_extract_$$round,KIT_ECO=extract KIT_ROUND=$$round)) || exit 1; \
+    if grep -qx clean $(KIT_DIR)/$(1)/kit_round_$$round.verdict; then break; fi; \
+    ($(call kit_stage,$(1),eco/kit_eco.tcl,kit_eco_$$round,KIT_ECO=repair KIT_ROUND=$$round)) || exit 1; \
+  done
+
 # kit_synth: level. The synthesized netlist with each banned cell replaced as the ECO replaces it, for
 # equivalence and the cell count of sign-off. Pin names of the pairs are alike.
 kit_synth = mkdir -p $(KIT_DIR)/$(1) && sed -E -e 's/\<sg13g2_(buf_1|dlygate4sd[123]_1)\>/sg13g2_buf_2/g' \
@@ -43,14 +56,10 @@ kit-eco-part: $(KIT_PART_GDS) $(KIT_PART_ABSTRACT) $(KIT_PART_SYNTH) kit-banned-
 $(KIT_PART_SYNTH): $(PART_SYNTH)
 	$(call kit_synth,xeng_part)
 
-# Two rounds, each with the extraction in a session of its own, then the repair and routing in a second.
 $(KIT_PART_ECO): $(PART_FINAL) | kit-views
 	@mkdir -p $(KIT_PART_DIR)
-	rm -f $(KIT_PART_DIR)/eco.*
-	$(call kit_stage,xeng_part,eco/kit_eco.tcl,kit_extract_1,KIT_ECO=extract KIT_ROUND=1)
-	$(call kit_stage,xeng_part,eco/kit_eco.tcl,kit_eco_1,KIT_ECO=repair KIT_ROUND=1)
-	$(call kit_stage,xeng_part,eco/kit_eco.tcl,kit_extract_2,KIT_ECO=extract KIT_ROUND=2)
-	$(call kit_stage,xeng_part,eco/kit_eco.tcl,kit_eco_2,KIT_ECO=repair KIT_ROUND=2)
+	rm -f $(KIT_PART_DIR)/eco.* $(KIT_PART_DIR)/kit_eco_[0-9].odb $(KIT_PART_DIR)/kit_round_*.verdict
+	$(call kit_rounds,xeng_part)
 	touch $@
 
 $(KIT_PART_FINAL): $(KIT_PART_ECO)
@@ -89,11 +98,8 @@ $(KIT_TOP_SYNTH): $(TOP_SYNTH)
 
 $(KIT_TOP_ECO): $(TOP_FINAL) $(KIT_PART_ABSTRACT) | kit-views
 	@mkdir -p $(KIT_TOP_DIR)
-	rm -f $(KIT_TOP_DIR)/eco.*
-	$(call kit_stage,xeng_top,eco/kit_eco.tcl,kit_extract_1,KIT_ECO=extract KIT_ROUND=1)
-	$(call kit_stage,xeng_top,eco/kit_eco.tcl,kit_eco_1,KIT_ECO=repair KIT_ROUND=1)
-	$(call kit_stage,xeng_top,eco/kit_eco.tcl,kit_extract_2,KIT_ECO=extract KIT_ROUND=2)
-	$(call kit_stage,xeng_top,eco/kit_eco.tcl,kit_eco_2,KIT_ECO=repair KIT_ROUND=2)
+	rm -f $(KIT_TOP_DIR)/eco.* $(KIT_TOP_DIR)/kit_eco_[0-9].odb $(KIT_TOP_DIR)/kit_round_*.verdict
+	$(call kit_rounds,xeng_top)
 	touch $@
 
 $(KIT_TOP_FINAL): $(KIT_TOP_ECO)

@@ -4,8 +4,9 @@ source flow/extracted_slew.tcl
 source flow/eco_steps.tcl
 
 # KIT UPDATE ECO ON THE SIGNED-OFF DATABASE
-# The first round starts from the signed-off database and the second from the first's result, since the
-# rerouted nets of the swapped cells leave a few setup misses that only their extraction shows. Extraction
+# The first round starts from the signed-off database and each later one from the last one's result, since the
+# rerouted nets of the changed cells leave a few misses that only their extraction shows (eco/eco.mk runs up to
+# four, and a later round repairs only where its extraction shows a miss). Extraction
 # takes a session of its own (KIT_ECO=extract), since it reorders the stored wires, which the router would then
 # read as non-orthogonal (DRT-1010) and as thousands of shorts.
 set ::clock_tree_built 1
@@ -20,6 +21,27 @@ if {$::env(KIT_ECO) eq "extract"} {
   read_db $start
   read_libraries
   write_corner_spefs $parasitics
+  # VERDICT
+  # From the second round on, the last round's result is timed on its own extraction as the repair would time
+  # it, and the round repairs only if it misses: negative setup or hold slack, or any slew, capacitance or fanout
+  # violation. In the release 1.0 run the top's second round left setup at -0.08 ns after its rerouting, where
+  # its repair had judged +0.05 ns, and the final stage stopped on it.
+  if {$round > 1} {
+    read_constraints
+    source $view_dir/setRC.tcl
+    read_corner_spefs $parasitics
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    set violators [regexp -all -line {\(VIOLATED\)$} [utl::teeStringEnd]]
+    set verdict [expr {$setup >= 0 && $hold >= 0 && $violators == 0 ? "clean" : "repair"}]
+    puts [format "kit: round %d starts at setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout violations: %s" \
+      $round $setup $hold $violators $verdict]
+    set out [open $parasitics.verdict w]
+    puts $out $verdict
+    close $out
+  }
   exit
 }
 
@@ -178,11 +200,54 @@ route_changed $run_dir/kit_eco_${round}_drc.rpt 19
 
 # ANTENNAS
 # Rerouted nets can break the antenna ratio again. Diodes go in and the router mends the nets that they touched.
+# repair_antennas knows no load limit: in the release 1.0 run it put a diode on one spine net in each of the top's
+# passes without clearing it, and the net ended with ten loads against the fanout limit of 8, on which the final
+# stage stopped. A new diode that takes its net over 8 input loads is taken out before routing, and the passes
+# end once one leaves no new diode.
+proc diodes {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      dict set names [$inst getName] 1
+    }
+  }
+  return $names
+}
+proc drop_overloading_diodes {before} {
+  set block [ord::get_db_block]
+  set dropped 0
+  foreach name [dict keys [diodes]] {
+    if {[dict exists $before $name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set net [[$inst findITerm A] getNet]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 8} {
+      puts "kit: diode $name taken off [$net getName], which it took to $loads loads"
+      odb::dbInst_destroy $inst
+      incr dropped
+    }
+  }
+  return $dropped
+}
 for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
   remove_fillers
+  set before [diodes]
   repair_antennas sg13g2_antennanp -iterations 5
+  drop_overloading_diodes $before
+  set added [expr {[dict size [diodes]] - [dict size $before]}]
+  puts "kit: antenna pass $pass, $added diodes added"
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
+  if {$added == 0} {
+    break
+  }
   route_changed $run_dir/kit_eco_${round}_antenna_drc.rpt 3
 }
 check_antennas -report_file $run_dir/kit_eco_${round}_antennas.rpt

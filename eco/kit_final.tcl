@@ -2,8 +2,13 @@ source eco/kit_load.tcl
 
 # FINAL DATABASE
 # The routed database is written out whole before extraction, as the hand-off views read it.
+# It starts from the last round that repaired (eco/eco.mk).
 set ::clock_tree_built 1
-open_database $run_dir/kit_eco_2.odb
+set rounds [lsort -integer [lmap file [glob -directory $run_dir {kit_eco_[0-9].odb}] {
+  regsub {^.*kit_eco_([0-9])\.odb$} $file {\1}
+}]]
+puts "kit: final database from round [lindex $rounds end]"
+open_database $run_dir/kit_eco_[lindex $rounds end].odb
 
 # NAMES
 # insert_buffer gives some nets the names of their buffers, which Verilog readers refuse. Those nets are renamed.

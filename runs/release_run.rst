@@ -161,4 +161,5 @@ Stricter antenna check                 0 markers in 31 rules, whole top (2,860 s
 Run time                               ECO 8 min, final and GDS 3 min
 =====================================  ==========================================================
 
-The trial's layout was not signed off, and the top's chain of stages does not include the step yet.
+The trial's layout was not signed off, and the top's chain of stages did not include the step yet; it has since
+become the stage `antenna-eco-top` (run record Release 1.0 run).

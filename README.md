@@ -15,35 +15,27 @@ table (doc/design_review.rst).
 
 ## Status
 
-The figures below come from the release run (runs/release_run.rst): `make signoff` on a fresh clone with an empty
-build folder and an empty HOME, started on commit `c24df68` and started again in the same clone on commit
-`8413ced`, after the first invocation's top sign-off failed slew on one spine net and the top's ECO was given the
-kit-update ECO's step for slew on extracted wires. Every stage is stamped with a hash of its inputs' contents, so
-the second invocation kept the stages whose inputs were unchanged, ran the top's ECO and everything after it
-again, and ran all four sign-off configurations and every own check again. The clone sat outside the project's
-folder, so sign-off's lock group had nothing to compare there (N/A); `signoff lock` in the project's folder passes.
+The figures below come from the release 1.0 run (runs/release_1_0.rst): one uninterrupted
+`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit `8bc0a9f`, with an empty build folder, an empty
+HOME and eight flow threads, from 18:54 to 21:44. Each of its sign-off runs used the release bars
+(`signoff run --release`, nothing may be open), and the lock group compared the locked limits.
 
-- xeng_part: SIGNOFF PASS (29 groups and lock N/A), setup +0.181 ns, hold +0.018 ns.
-- xeng_top: SIGNOFF PASS (30 groups and lock N/A), setup +0.109 ns, hold +0.045 ns.
-- xeng_part after the kit-update ECO: SIGNOFF PASS (30 groups and lock N/A), setup +0.058 ns, hold +0.032 ns.
-- xeng_top after the kit-update ECO: not judged in the release run. Its ECO stage (`kit-eco-top`) was still in its
-  second round at 17:45, after three passes of antenna repair in each round on one net that OpenROAD's check kept
-  marking, so its sign-off and own checks had not started when this README was written. Its `--record` run on the
-  ECO of the top's database before the scan_en fix gave SIGNOFF PASS (31 groups), setup +0.134 ns, hold +0.042 ns,
-  263.0 mW (run record Release run).
-- Own checks: every one passes with its self-test but the stricter antenna check at the top, which marks two
-  gates (322.5 at a partition's scan input, 200.4 at a spine repair buffer; signoff/pending). The kit-update
-  top's own checks had not run in the release run when this README was written.
+- xeng_part: SIGNOFF PASS with the release bars (30 groups), setup +0.181 ns, hold +0.018 ns.
+- xeng_top: SIGNOFF PASS with the release bars (31 groups), setup +0.108 ns, hold +0.045 ns, 257.3 mW.
+- xeng_part after the kit-update ECO: SIGNOFF PASS with the release bars (31 groups), setup +0.058 ns, hold
+  +0.032 ns.
+- xeng_top after the kit-update ECO: not judged. The ECO's final stage stopped on one fanout violation (a net
+  that OpenROAD's antenna repair had given four diodes, ten loads against 8), and its flow timing read setup
+  -0.08 ns at slow on one dump path, after the second round's rerouting. `make signoff` therefore ended with
+  exit status 2.
+- Own checks: every own check of the frozen design passes with its self-test, the stricter antenna check at both
+  levels included (0 markers on the whole top, with the antenna ECO now a stage of the top's chain), and so do
+  the partition's kit-update checks. The kit-update top's checks did not run.
 
-Release 1.0 is therefore not declared, and `signoff run --release` was not run on the top's configurations; it
-passed on both partition configurations as a probe in the project's build folder, on databases byte for byte
-those of the release run (runs/release_run.rst). The antenna fix of commit `c24df68` (a buffer beside a partition
-input on a net at the fanout limit, with the diode on its short net) cleared the closure rerun's gate at 370.6, but
-the new routing marked two others. A third fix, an ECO step that reads the check's report and mends each marked
-gate, was tried on a copy of the release run's top ECO database (`make antenna-eco-top-trial`,
-flow/xeng_top/antenna_eco.tcl): one buffer and three diodes, three nets routed again with no marker, flow timing
-unchanged (+0.10 / +0.05 ns), and the stricter check then found no marker on the whole top. It is not yet a stage
-of the top's chain, so the signed-off top still carries the two gates.
+The frozen design is thus signed off at both levels from one `make signoff` on a clean clone. Release 1.0 is not
+declared, since the kit-update top has no sign-off. The kit-update ECO now runs up to four rounds, each later one
+repairing only where the extraction of the last result shows a miss, and takes out any new antenna diode that
+would take its net over 8 loads (runs/release_1_0.rst); that ECO has not yet been run to its end.
 
 RTL freeze: the RTL was frozen at commit `b2b8321`. One change followed, for a reason from a report: the top's
 sign-off crossings check failed scan chain 3, which ended on a synchronizer's first stage because four synchronizer
@@ -58,7 +50,7 @@ measured outlines are within the die-area goals of the limits (1,926,000 and 11,
 | xeng_part | 3,144.00 x 612.36 | 1,925,259.84 |
 | xeng_top (die) | 4,367.10 x 2,729.44 (1.60:1) | 11,919,737.42 |
 
-Targets, frozen design and after the kit-update ECO (runs/kit_update_eco.rst), from the release run unless the
+Targets, frozen design and after the kit-update ECO (runs/kit_update_eco.rst), from the release 1.0 run unless the
 row names another run:
 
 | Target | Limit | Frozen | After the kit-update ECO | Run |
@@ -69,25 +61,25 @@ row names another run:
 | Testbench on RTL, both levels | every run passes | 12 of 12 pass | same | `make bench` |
 | Line and branch coverage | 90% each | top 100% and 99.6%, partition 100% and 98.9% | same | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 95%; top 26 of 30, 18 of 20 | same | sign-off mutants |
-| Partition sign-off, both modes | SIGNOFF PASS | PASS, 29 groups (lock N/A in the clone) | PASS, 30 groups | release run |
-| Partition setup / hold, sign-off | at least 0 | +0.181 ns (func, slow) / +0.018 ns (fast) | +0.058 / +0.032 ns | release run |
-| Partition power, static IR drop | IR drop 0.5% of the 2% | 53.5 mW, 0.11% (1.33 mV) | 54.7 mW, 0.11% (1.34 mV) | release run |
-| Partition DRC, LVS, antennas, sign-off | clean | 0 markers, pass, 0 | 0 markers, pass, 0 | release run |
-| Top sign-off, both modes | SIGNOFF PASS | PASS, 30 groups (lock N/A in the clone) | not judged in the release run; PASS, 31 groups, on the ECO of the top before the scan_en fix (`--record` run) | release run |
-| Top setup / hold, sign-off | at least 0 | +0.109 ns (func, slow) / +0.045 ns (fast) | +0.134 / +0.042 ns (`--record` run) | release run |
-| Top power and static IR drop, sign-off | IR drop 0.5% of the 2% | 257.3 mW (221.5 mW macros, partitions included), 0.13% (1.61 mV) | 263.0 mW (226.4 mW macros), 0.14% (1.68 mV) (`--record` run) | release run |
-| Top DRC, LVS, antennas, sign-off | clean | 0 markers, pass, 0 | 0 markers, pass, 0 (`--record` run) | release run |
-| Banned cells left | none | not applicable (the frozen partition holds buf_1, which the check's self-test uses) | 2,428 swapped at the top (1,432 buf_1, 996 inv_1) and 5,504 in the partition (2,983 buf_1, 2,521 inv_1); the check itself (kit-banned) had not run in the release run | `make kit-banned` |
-| Antennas, stricter diode count, own script | no gate over 200 | partition 0; top 2 gates, 322.5 and 200.4 (signoff/pending) | partition 0; top not run in the release run | `make antenna-part`, `make antenna-top`, `kit-` twins |
+| Partition sign-off, both modes | SIGNOFF PASS | PASS with the release bars, 30 groups | PASS with the release bars, 31 groups | release 1.0 run |
+| Partition setup / hold, sign-off | at least 0 | +0.181 ns (func, slow) / +0.018 ns (fast) | +0.058 / +0.032 ns | release 1.0 run |
+| Partition power, static IR drop | IR drop 0.5% of the 2% | 53.5 mW, 0.11% (1.33 mV) | 54.7 mW, 0.11% (1.34 mV) | release 1.0 run |
+| Partition DRC, LVS, antennas, sign-off | clean | 0 markers, pass, 0 | 0 markers, pass, 0 | release 1.0 run |
+| Top sign-off, both modes | SIGNOFF PASS | PASS with the release bars, 31 groups | not judged: the ECO's final stage stopped on a fanout violation (setup -0.08 ns in its flow timing); PASS, 31 groups, on the ECO of the top before the scan_en fix (`--record` run) | release 1.0 run |
+| Top setup / hold, sign-off | at least 0 | +0.108 ns (func, slow) / +0.045 ns (fast) | +0.134 / +0.042 ns (`--record` run) | release 1.0 run |
+| Top power and static IR drop, sign-off | IR drop 0.5% of the 2% | 257.3 mW (221.5 mW macros, partitions included), 0.13% (1.61 mV) | 263.0 mW (226.4 mW macros), 0.14% (1.68 mV) (`--record` run) | release 1.0 run |
+| Top DRC, LVS, antennas, sign-off | clean | 0 markers, pass, 0 | 0 markers, pass, 0 (`--record` run) | release 1.0 run |
+| Banned cells left | none | not applicable (the frozen partition holds buf_1, which the check's self-test uses) | 2,428 swapped at the top (1,432 buf_1, 996 inv_1) and 5,504 in the partition (2,983 buf_1, 2,521 inv_1); the check itself (kit-banned) did not run in the release 1.0 run | `make kit-banned` |
+| Antennas, stricter diode count, own script | no gate over 200 | partition 0; top 0 markers in 31 rules, after the antenna ECO stage (the release run's two gates, 322.5 and 200.4, cleared) | partition 0; top not run | `make antenna-part`, `make antenna-top`, `kit-` twins |
 | Partition flat timing, own script | no negative slack | func/slow +0.466, fast hold +0.027; shift +4.430 / +0.027 | func/slow +0.058, fast hold +0.032; shift +4.510 / +0.032 | `make flat-timing-part` |
-| Flat timing across both levels, own script | no negative slack | func/slow +0.283, fast hold +0.037; shift +2.536 / +0.037 | not run in the release run | `make flat-timing` |
+| Flat timing across both levels, own script | no negative slack | func/slow +0.282, fast hold +0.037; shift +2.536 / +0.037 | not run | `make flat-timing` |
 | Partition insertion and skew, own script | insertion at most 5.1 ns | 2.737 ns (4.5 ns budget), skew 0.183 ns | 2.864 ns, skew 0.235 ns | `make clock-tree-part` |
-| Top clock tree, own script | insertion at most 4.5 ns (5.1 ns with the partition) | clk 3.702 ns, skew 0.589 ns; pclk 0.722 ns, skew 0.065 ns | not run in the release run | `make clock-tree` |
-| Hold buffers, own script | under 10% of cell area | partition 202, 0.31%; top 919, 1.93%; 0.57% over the chip | partition 203, 0.31%; top not run in the release run | `make clock-tree-part`, `make clock-tree` |
-| Scan shift, own script | every chain shifts | partition 4 chains of 1,002/1,002/1,002/1,000; top 4 chains of 928/925/925/124 and the 16 partition chains | partition 4 chains; top not run in the release run | `make scan-shift-part`, `make scan-shift-top` |
-| Four-state reset, own script | no control output unknown after reset | pass: RTL of both levels, both final netlists | not run in the release run | `make reset-x` |
-| Idle standard-cell power, own script | at most 15% of full load | 4.3% (11.4 of 265.4 mW), final netlists and SPEFs of both levels, every cell output annotated | not run in the release run | `make idle-power` |
-| Floorplan check, final layouts | as planned; after the ECO, every macro and pin as frozen | partition 33 of 33, top 56 of 56 | not run in the release run | `make check-final` |
+| Top clock tree, own script | insertion at most 4.5 ns (5.1 ns with the partition) | clk 3.701 ns, skew 0.587 ns; pclk 0.722 ns, skew 0.065 ns | not run | `make clock-tree` |
+| Hold buffers, own script | under 10% of cell area | partition 202, 0.31%; top 919, 1.93%; 0.57% over the chip | partition 203, 0.31%; top not run | `make clock-tree-part`, `make clock-tree` |
+| Scan shift, own script | every chain shifts | partition 4 chains of 1,002/1,002/1,002/1,000; top 4 chains of 928/925/925/124 and the 16 partition chains | partition 4 chains; top not run | `make scan-shift-part`, `make scan-shift-top` |
+| Four-state reset, own script | no control output unknown after reset | pass: RTL of both levels, both final netlists | not run | `make reset-x` |
+| Idle standard-cell power, own script | at most 15% of full load | 4.3% (11.4 of 265.4 mW), final netlists and SPEFs of both levels, every cell output annotated | not run | `make idle-power` |
+| Floorplan check, final layouts | as planned; after the ECO, every macro and pin as frozen | partition 33 of 33, top 56 of 56 | not run | `make check-final` |
 | Die aspect | 1.6:1 | 4,367.10 x 2,729.44 um, 1.600 | unchanged | `make check-top` |
 | Partition starting utilization | 52% | 52.2% | unchanged | `make check-part` |
 | Partition channels | at most 40 um | 39.90 um | unchanged | `make check-top` |
@@ -130,10 +122,11 @@ idle power (`idle-power`), flat timing across the hierarchy (`flat-timing-part`,
 tree with hold-buffer area (`clock-tree-part`, `clock-tree`) and the kit's antenna deck with the stricter diode
 count (`antenna-part`, `antenna-top`). The same checks run on the ECO's results as `kit-*` targets
 (eco/kit_checks.mk), with `kit-banned`, which fails on any banned cell in an ECO database or netlist and is seen
-to fail on the frozen partition. The four branches run side by side. The release run's first invocation reached the
-top's sign-off verdict in under four hours on eight flow threads, and its second, which ran the top's ECO and
-everything after it again, took more than 2.5 hours without ending, since the top's kit-update ECO ran two rounds
-of three antenna-repair passes each (runs/release_run.rst).
+to fail on the frozen partition, and `antenna-eco-selftest`. The four branches run side by side. In the release
+1.0 run the partition was built in 32 minutes and the top after it in 57, all three sign-off verdicts and the
+frozen own checks came within 2 h 40 min of the start, and the top's kit-update ECO, on eight threads, ended at
+2 h 50 min (runs/release_1_0.rst). `make signoff SIGNOFF_FLAGS=--release` gives each sign-off run the release
+bars.
 
 Tools: the project needs the installed `signoff` command, which is its sign-off, together with
 OpenROAD-flow-scripts ($FLOW_HOME), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3
@@ -157,29 +150,36 @@ the IHP SG13G2 kit ($PDK_ROOT/ihp-sg13g2). build/ holds every result and is not 
 
 ## Open items
 
-The stricter antenna check fails two gates at the top (signoff/pending), so release 1.0 is not declared and the
-top's release runs were not made. Everything else of the release run passes (runs/release_run.rst). The release
-run was one clone and two invocations of `make signoff`, not one.
+The frozen design passes sign-off with the release bars and every own check at both levels from one `make
+signoff` on a clean clone (runs/release_1_0.rst). Release 1.0 is not declared: the kit-update top was not
+judged.
 
 What is left:
 
-- The antenna gates: the antenna ECO is now a stage of the top's chain between its ECO and its final stage
-  (`antenna-eco-top`), from a committed gate list made from the release run's report. It has not yet been run
-  within `make signoff`.
-- `signoff run --release` on the four configurations, and the README's release 1.0 section.
-- Repeated script code, left so that the release run's stages keep their results: eco/kit_load.tcl repeats
-  flow/load.tcl's constraint reading, library loop and SPEF divider rewrite; eco/kit_final.tcl repeats
-  flow/final.tcl's net renaming; flow/route_steps.tcl's two SRAM-driver sizing procedures walk the SRAM inputs
-  with the same loop. The partition's ECO (flow/eco.tcl) keeps its own legalization of resized buffers. The
-  route step's split_at_pin and the legalization and unrouting of changed cells in the top's ECO, the antenna
-  ECO and the kit-update ECO are now in flow/eco_steps.tcl.
-- After the release run, the kit-update ECO's step for slew on extracted wires was replaced by a call of the
-  same procedure that the top's ECO uses (flow/extracted_slew.tcl), with the same messages and cell names.
-  Its stamp hashes the scripts, so `make` on the current commit runs both kit-update ECOs again; that rerun has
-  not been made.
+- The kit-update top (signoff/pending). Its final stage stopped on a net with ten loads, four of them antenna
+  diodes that OpenROAD's repair_antennas had added over three passes without clearing the net, and its flow
+  timing read setup -0.08 ns at slow on u_part0's dump_data[98] to u_dump/integration[15] after the second
+  round's rerouting. The ECO now runs up to four rounds, each later one timing the last result on its own
+  extraction and repairing only where it misses, drops a new diode that would take its net over 8 loads, and
+  ends the antenna passes at one that adds none (eco/kit_eco.tcl, eco/eco.mk). This reruns both kit-update
+  ECOs; it has not been run to its end, so the fix is untried on the whole top. Then one `make signoff
+  SIGNOFF_FLAGS=--release` on a clean clone decides release 1.0.
+- Repeated script code, left since moving it reruns both levels' flows from the floorplan and both ECOs, which
+  the release 1.0 run did not have time for (the `duplicates` tool lists each pair):
+  eco/kit_load.tcl repeats flow/load.tcl's constraint reading, library loop and SPEF divider rewrite;
+  eco/kit_final.tcl repeats flow/final.tcl's net renaming; flow/route_steps.tcl's two SRAM-driver sizing
+  procedures walk the SRAM inputs with the same loop; the global route steps of flow/xeng_part/route.tcl and
+  flow/xeng_top/route.tcl repeat their repair, incremental route and antenna lines; the partition's ECO
+  (flow/eco.tcl) keeps its own legalization of resized buffers; eco/eco.mk writes the partition's and the top's
+  kit-update stage rules out twice; checks/clock_tree/verdict.tcl and checks/flat_timing/verdict.tcl read their
+  sessions' results with the same loop. The route step's split_at_pin and the legalization and unrouting of
+  changed cells of the top's ECO, the antenna ECO and the kit-update ECO are in flow/eco_steps.tcl.
 - The kit-update top's record row in runs/signoff.csv comes from its `--record` run on the ECO of the top's
-  final database before the scan_en fix (SIGNOFF PASS, 31 groups). The release run did not judge the kit-update
-  top, so whether its figures stay within 2% of that row is not known.
+  final database before the scan_en fix (SIGNOFF PASS, 31 groups). No later run judged the kit-update top, so
+  whether its figures stay within 2% of that row is not known.
+- The antenna ECO stage mends a committed list of gates, which names the DEF of the ECO database that it was
+  made from; any change before the stage that moves that DEF stops the stage until `make antenna-gates-top` (about
+  an hour) writes the list again.
 - Flat fast-corner hold across both levels is +0.037 ns and the partition's sign-off hold +0.018 ns.
 - The top's repair step after the tree (flow/cts_repair.tcl) times clock wires with Metal4's model while the
   top's tree is built and routed on Metal5 and TopMetal1. The tree stage read -0.56 ns setup after repair, which

@@ -234,5 +234,7 @@ Runs marked planned do not exist yet and are due with the first full pass of the
      - The kit-update ECO runs up to four rounds; each round after the first times the last result on its own
        extraction and repairs only where setup, hold, slew, capacitance or fanout misses. A new diode that takes
        its net over 8 loads is taken out before routing, and the antenna passes end at one that adds no diode.
-     - `make kit-eco-top`, its final stage's check (FLW-0204) and the kit-update top's sign-off: not yet run to
-       their end with the fix (signoff/pending); run record Release 1.0 run
+     - `make kit-eco-top`, its final stage's check (FLW-0204) and the kit-update top's sign-off. A trial of
+       rounds 3 and 4 on the run's database cleared setup and fanout; its sign-off found an open net, left by
+       ending the antenna passes before routing, which is now routed. Not yet run through sign-off with the
+       fix (signoff/pending); run record Release 1.0 run

@@ -203,7 +203,9 @@ route_changed $run_dir/kit_eco_${round}_drc.rpt 19
 # repair_antennas knows no load limit: in the release 1.0 run it put a diode on one spine net in each of the top's
 # passes without clearing it, and the net ended with ten loads against the fanout limit of 8, on which the final
 # stage stopped. A new diode that takes its net over 8 input loads is taken out before routing, and the passes
-# end once one leaves no new diode.
+# end once one leaves no new diode. Each pass is routed even then: on the routed database repair_antennas takes
+# up the wires of the nets that it works on, and a trial that skipped the route after a pass whose one diode
+# was taken out left that net open (sign-off routing, opens).
 proc diodes {} {
   set names [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -245,10 +247,10 @@ for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
   puts "kit: antenna pass $pass, $added diodes added"
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
+  route_changed $run_dir/kit_eco_${round}_antenna_drc.rpt 3
   if {$added == 0} {
     break
   }
-  route_changed $run_dir/kit_eco_${round}_antenna_drc.rpt 3
 }
 check_antennas -report_file $run_dir/kit_eco_${round}_antennas.rpt
 check_placement -verbose

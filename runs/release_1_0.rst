@@ -138,3 +138,23 @@ the final stage's database afterwards:
 The fix (commit after `8bc0a9f`, listed in the README) makes the kit-update ECO run up to four rounds, each later
 round first timing the last result on its own extraction and repairing only if it misses, takes out a new
 antenna diode that would take its net over 8 loads, and ends the antenna passes at the first that adds no diode.
+
+Trial of the fix on the run's kit-update top
+---------------------------------------------
+
+The new rounds were tried by hand after the run, in a scratch folder, on the top's round-2 database of the run,
+with the fix's first version (which ended the antenna passes before routing when a pass kept no diode):
+
+- Round 3's extraction gave the verdict "repair": setup -0.077 ns, hold +0.040 ns, one slew, capacitance or
+  fanout violation. The repair added one sg13g2_buf_2 and changed 11 cells, 29 nets were routed again, and the
+  one antenna pass took out the diode that repair_antennas put on net15838 (it would have made 9 loads).
+- Round 4's extraction gave "clean": setup +0.019 ns, hold +0.040 ns, no violation. The final stage then
+  passed its checks, with setup +0.02 ns and hold +0.04 ns in its report.
+- That database was taken through the final stage, GDS and views in the run's clone (its kit-update stamps
+  written by hand, since the stage's scripts had changed), and `signoff run` judged it (no release bars). It
+  failed two groups on one net: routing (opens: net15838, ANTENNA_29/A does not reach u_spine/_3968_/A) and
+  parasitics (net15838 without parasitics). Slack, electrical, corners, frozen, grid, antenna, power, IR drop,
+  gatesim and the rest that had ended passed; the stricter antenna check found no marker.
+- Cause: net15838 had no wire in round 3's database. repair_antennas takes up the wires of the nets that it
+  works on, and the pass whose one diode was taken out ended the loop before the route. The antenna passes now
+  route after every pass and end after the first that keeps no diode.

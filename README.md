@@ -35,7 +35,9 @@ HOME and eight flow threads, from 18:54 to 21:44. Each of its sign-off runs used
 The frozen design is thus signed off at both levels from one `make signoff` on a clean clone. Release 1.0 is not
 declared, since the kit-update top has no sign-off. The kit-update ECO now runs up to four rounds, each later one
 repairing only where the extraction of the last result shows a miss, and takes out any new antenna diode that
-would take its net over 8 loads (runs/release_1_0.rst); that ECO has not yet been run to its end.
+would take its net over 8 loads (runs/release_1_0.rst). A trial on the run's database cleared the timing and
+fanout misses, and its sign-off found an open net that the fix's first version left; the corrected version has
+not yet been run through sign-off.
 
 RTL freeze: the RTL was frozen at commit `b2b8321`. One change followed, for a reason from a report: the top's
 sign-off crossings check failed scan chain 3, which ended on a synchronizer's first stage because four synchronizer
@@ -161,9 +163,12 @@ What is left:
   timing read setup -0.08 ns at slow on u_part0's dump_data[98] to u_dump/integration[15] after the second
   round's rerouting. The ECO now runs up to four rounds, each later one timing the last result on its own
   extraction and repairing only where it misses, drops a new diode that would take its net over 8 loads, and
-  ends the antenna passes at one that adds none (eco/kit_eco.tcl, eco/eco.mk). This reruns both kit-update
-  ECOs; it has not been run to its end, so the fix is untried on the whole top. Then one `make signoff
-  SIGNOFF_FLAGS=--release` on a clean clone decides release 1.0.
+  ends the antenna passes at one that adds none (eco/kit_eco.tcl, eco/eco.mk). Tried by hand on the run's
+  round-2 database, round 3 repaired and round 4 found it clean (setup +0.019 ns, hold +0.040 ns, no
+  violation), but sign-off then found one net open: the fix's first version ended the antenna passes before
+  routing after a pass whose diode it took out, and repair_antennas had taken up that net's wires. The passes
+  now route after every pass; that version has not been run through sign-off. The fix reruns both kit-update
+  ECOs, and one `make signoff SIGNOFF_FLAGS=--release` on a clean clone then decides release 1.0.
 - Repeated script code, left since moving it reruns both levels' flows from the floorplan and both ECOs, which
   the release 1.0 run did not have time for (the `duplicates` tool lists each pair):
   eco/kit_load.tcl repeats flow/load.tcl's constraint reading, library loop and SPEF divider rewrite;

@@ -236,5 +236,5 @@ Runs marked planned do not exist yet and are due with the first full pass of the
        its net over 8 loads is taken out before routing, and the antenna passes end at one that adds no diode.
      - `make kit-eco-top`, its final stage's check (FLW-0204) and the kit-update top's sign-off. A trial of
        rounds 3 and 4 on the run's database cleared setup and fanout; its sign-off found an open net, left by
-       ending the antenna passes before routing, which is now routed. Not yet run through sign-off with the
-       fix (signoff/pending); run record Release 1.0 run
+       ending the antenna passes before routing, which is now routed, and then one antenna gate (319.59) on a
+       net at the fanout limit, which the ECO does not yet mend (signoff/pending); run record Release 1.0 run

@@ -158,3 +158,14 @@ with the fix's first version (which ended the antenna passes before routing when
 - Cause: net15838 had no wire in round 3's database. repair_antennas takes up the wires of the nets that it
   works on, and the pass whose one diode was taken out ended the loop before the route. The antenna passes now
   route after every pass and end after the first that keeps no diode.
+
+The corrected version was tried the same way on the same round-2 database: round 3 repaired (the same 11 cells,
+29 nets, and the same diode taken out of net15838), round 4 found it clean (setup +0.019 ns, hold +0.040 ns, no
+violation), and net15838 was routed. `signoff run --only routing,parasitics,slack,electrical,antenna` on its final
+database passed routing, parasitics, slack and electrical, and failed antenna: net15838 on Metal2 at
+u_spine/half_latest[132]'s SCD pin, ratio 319.59 against 200. That gate is the one that repair_antennas could not
+clear in any pass of the run, and its net is at the fanout limit, so the diode that it needs cannot go on it.
+The next step is the frozen route step's answer for such nets: a sg13g2_buf_2 beside the gate's pin
+(split_at_pin, flow/eco_steps.tcl) with the diode on the buffer's short net, in place of taking the diode out.
+It is not written yet.
+

@@ -35,9 +35,9 @@ HOME and eight flow threads, from 18:54 to 21:44. Each of its sign-off runs used
 The frozen design is thus signed off at both levels from one `make signoff` on a clean clone. Release 1.0 is not
 declared, since the kit-update top has no sign-off. The kit-update ECO now runs up to four rounds, each later one
 repairing only where the extraction of the last result shows a miss, and takes out any new antenna diode that
-would take its net over 8 loads (runs/release_1_0.rst). A trial on the run's database cleared the timing and
-fanout misses, and its sign-off found an open net that the fix's first version left; the corrected version has
-not yet been run through sign-off.
+would take its net over 8 loads (runs/release_1_0.rst). Trials on the run's database cleared the timing and
+fanout misses, and sign-off of the last one still fails one antenna gate (319.59 on a net at the fanout limit),
+which the ECO does not yet mend.
 
 RTL freeze: the RTL was frozen at commit `b2b8321`. One change followed, for a reason from a report: the top's
 sign-off crossings check failed scan chain 3, which ended on a synchronizer's first stage because four synchronizer
@@ -166,9 +166,13 @@ What is left:
   ends the antenna passes at one that adds none (eco/kit_eco.tcl, eco/eco.mk). Tried by hand on the run's
   round-2 database, round 3 repaired and round 4 found it clean (setup +0.019 ns, hold +0.040 ns, no
   violation), but sign-off then found one net open: the fix's first version ended the antenna passes before
-  routing after a pass whose diode it took out, and repair_antennas had taken up that net's wires. The passes
-  now route after every pass; that version has not been run through sign-off. The fix reruns both kit-update
-  ECOs, and one `make signoff SIGNOFF_FLAGS=--release` on a clean clone then decides release 1.0.
+  routing after a pass whose diode it took out, and repair_antennas had taken up that net's wires. With the
+  passes now routed after every pass, the same trial passed sign-off's routing, parasitics, slack and electrical
+  groups and failed antenna: the spine gate on net15838 at 319.59 against 200, which needs a diode on a net
+  already at the fanout limit. The next step is to split such a net at the gate's pin with a buffer and put the
+  diode on the short net, as the frozen route step does (split_at_pin), instead of taking the diode out. Then
+  both kit-update ECOs rerun, and one `make signoff SIGNOFF_FLAGS=--release` on a clean clone decides release
+  1.0.
 - Repeated script code, left since moving it reruns both levels' flows from the floorplan and both ECOs, which
   the release 1.0 run did not have time for (the `duplicates` tool lists each pair):
   eco/kit_load.tcl repeats flow/load.tcl's constraint reading, library loop and SPEF divider rewrite;

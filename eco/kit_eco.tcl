@@ -32,9 +32,7 @@ if {$::env(KIT_ECO) eq "extract"} {
     read_corner_spefs $parasitics
     set setup [worst_slack -max]
     set hold [worst_slack -min]
-    utl::teeStringBegin
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-    set violators [regexp -all -line {\(VIOLATED\)$} [utl::teeStringEnd]]
+    set violators [limit_violators]
     set verdict [expr {$setup >= 0 && $hold >= 0 && $violators == 0 ? "clean" : "repair"}]
     puts [format "kit: round %d starts at setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout violations: %s" \
       $round $setup $hold $violators $verdict]

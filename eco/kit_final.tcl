@@ -55,9 +55,7 @@ report_clock_latency -scenes slow
 report_clock_latency -scenes fast
 report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded
 report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded
-utl::teeStringBegin
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-set violators [regexp -all -line {\(VIOLATED\)$} [utl::teeStringEnd]]
+set violators [limit_violators]
 if {$violators > 0} {
   utl::error FLW 204 "$violators slew, capacitance or fanout violations are left"
 }

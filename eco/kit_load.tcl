@@ -57,6 +57,14 @@ proc open_database {path} {
   source $view_dir/setRC.tcl
 }
 
+# Counts the pins and nets over their slew, capacitance or fanout limit on the loaded parasitics, with the
+# report printed. The ECO's round verdict and the final stage's check read it.
+proc limit_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  return [regexp -all -line {\(VIOLATED\)$} [utl::teeStringEnd]]
+}
+
 # Extracts the routed database and writes the nominal SPEF, then copies for the slow and fast corners with 12%
 # more and 12% less capacitance, as sign-off times them. Each adjust_rc scales the extracted values, not the
 # last adjusted ones.

@@ -233,8 +233,11 @@ Runs marked planned do not exist yet and are due with the first full pass of the
      - high
      - The kit-update ECO runs up to four rounds; each round after the first times the last result on its own
        extraction and repairs only where setup, hold, slew, capacitance or fanout misses. A new diode that takes
-       its net over 8 loads is taken out before routing, and the antenna passes end at one that adds no diode.
+       its net over 8 loads is taken out again, and the gate beside it is split off the net at its pin by a
+       sg13g2_buf_8, whose input gate area is over three times a flip-flop input's; every antenna pass is routed,
+       and the passes end at one that adds neither a diode nor a buffer.
      - `make kit-eco-top`, its final stage's check (FLW-0204) and the kit-update top's sign-off. A trial of
        rounds 3 and 4 on the run's database cleared setup and fanout; its sign-off found an open net, left by
        ending the antenna passes before routing, which is now routed, and then one antenna gate (319.59) on a
-       net at the fanout limit, which the ECO does not yet mend (signoff/pending); run record Release 1.0 run
+       net at the fanout limit. On that trial's round-3 database the split pass put one buffer at the gate and
+       OpenROAD's antenna check then found no violation; run record Release 1.0 run

@@ -200,10 +200,15 @@ route_changed $run_dir/kit_eco_${round}_drc.rpt 19
 # Rerouted nets can break the antenna ratio again. Diodes go in and the router mends the nets that they touched.
 # repair_antennas knows no load limit: in the release 1.0 run it put a diode on one spine net in each of the top's
 # passes without clearing it, and the net ended with ten loads against the fanout limit of 8, on which the final
-# stage stopped. A new diode that takes its net over 8 input loads is taken out before routing, and the passes
-# end once one leaves no new diode. Each pass is routed even then: on the routed database repair_antennas takes
-# up the wires of the nets that it works on, and a trial that skipped the route after a pass whose one diode
-# was taken out left that net open (sign-off routing, opens).
+# stage stopped. A new diode that takes its net over 8 input loads is taken out again, and the gate beside which
+# repair_antennas put it, the net's input nearest to the diode, is split off the net at its pin by a sg13g2_buf_8
+# (split_at_pin). The gate is then on a short net that the buffer's output diffusion protects, and the long wire
+# ends at the buffer's input, whose gate area in the kit's LEF is 0.7254 um2 against 0.2262 um2 for a scan
+# flip-flop's D or SCD, so the wire's ratio there falls to under a third; the net keeps its load count. A trial
+# that only took the diode out left u_spine/half_latest[132] SCD at 319.59 against 200 in sign-off. A gate that is
+# itself such a buffer is not split again. The passes end once one adds neither a diode nor a buffer. Each pass
+# is routed: on the routed database repair_antennas takes up the wires of the nets that it works on, and a trial
+# that skipped the route after a pass whose one diode was taken out left that net open (sign-off routing, opens).
 proc diodes {} {
   set names [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -213,40 +218,85 @@ proc diodes {} {
   }
   return $names
 }
-proc drop_overloading_diodes {before} {
+# The new diodes (not in before) that take their net over 8 input loads, each with the net's input nearest to
+# it that is neither a diode nor a macro pin, or NULL.
+proc overloading_diodes {before} {
   set block [ord::get_db_block]
-  set dropped 0
+  set found {}
   foreach name [dict keys [diodes]] {
     if {[dict exists $before $name]} {
       continue
     }
     set inst [$block findInst $name]
-    set net [[$inst findITerm A] getNet]
+    lassign [[$inst findITerm A] getAvgXY] ok diode_x diode_y
     set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
+    set gate NULL
+    set nearest {}
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set master [[$iterm getInst] getMaster]
+      if {[$master getName] eq "sg13g2_antennanp" || [$master isBlock]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      set distance [expr {abs($x - $diode_x) + abs($y - $diode_y)}]
+      if {$nearest eq {} || $distance < $nearest} {
+        set nearest $distance
+        set gate $iterm
       }
     }
     if {$loads > 8} {
-      puts "kit: diode $name taken off [$net getName], which it took to $loads loads"
-      odb::dbInst_destroy $inst
-      incr dropped
+      lappend found [list $inst $gate $loads]
     }
   }
-  return $dropped
+  return $found
+}
+set antenna_splits 0
+proc split_overloaded_gates {overloading} {
+  global antenna_splits round
+  set buffers {}
+  foreach item $overloading {
+    lassign $item inst gate
+    set net [[$inst findITerm A] getNet]
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    if {$loads <= 8} {
+      continue
+    }
+    puts "kit: diode [$inst getName] taken off [$net getName], which it took to $loads loads"
+    odb::dbInst_destroy $inst
+    if {$gate eq "NULL" || [$gate getNet] ne $net || [string match kit_*_antenna_split_* [[$gate getInst] getName]]} {
+      continue
+    }
+    set name kit_${round}_antenna_split_$antenna_splits
+    incr antenna_splits
+    lappend buffers [lindex [split_at_pin $name $gate sg13g2_buf_8] 0]
+    puts "kit: [[$gate getInst] getName]/[[$gate getMTerm] getName] split off [$net getName] by $name"
+  }
+  return $buffers
 }
 for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
   remove_fillers
   set before [diodes]
   repair_antennas sg13g2_antennanp -iterations 5
-  drop_overloading_diodes $before
+  set overloading [overloading_diodes $before]
+  set buffers {}
+  if {[llength $overloading] > 0} {
+    global_route -start_incremental
+    set buffers [split_overloaded_gates $overloading]
+    set ::antenna_buffers [lmap buffer $buffers {$buffer getName}]
+    legalize_changed {{inst} {expr {[$inst getName] ni $::antenna_buffers}}}
+    unroute_nets $buffers {SIGNAL CLOCK}
+    global_route -end_incremental
+  }
   set added [expr {[dict size [diodes]] - [dict size $before]}]
-  puts "kit: antenna pass $pass, $added diodes added"
+  puts "kit: antenna pass $pass, $added diodes and [llength $buffers] buffers added"
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   route_changed $run_dir/kit_eco_${round}_antenna_drc.rpt 3
-  if {$added == 0} {
+  if {$added == 0 && [llength $buffers] == 0} {
     break
   }
 }

@@ -165,7 +165,33 @@ violation), and net15838 was routed. `signoff run --only routing,parasitics,slac
 database passed routing, parasitics, slack and electrical, and failed antenna: net15838 on Metal2 at
 u_spine/half_latest[132]'s SCD pin, ratio 319.59 against 200. That gate is the one that repair_antennas could not
 clear in any pass of the run, and its net is at the fanout limit, so the diode that it needs cannot go on it.
-The next step is the frozen route step's answer for such nets: a sg13g2_buf_2 beside the gate's pin
-(split_at_pin, flow/eco_steps.tcl) with the diode on the buffer's short net, in place of taking the diode out.
-It is not written yet.
+Trial of the split pass
+-----------------------
 
+A diode on the short net of a buffer beside the gate, as the frozen route step does for a partition's input
+pins, would not serve here: the buffer's output diffusion already protects the gate on its short net, and the long
+wire then ends at the buffer's own input. The antenna passes of eco/kit_eco.tcl (commit `7b2f8f9`) therefore take
+out a new diode that would take its net over 8 loads, as before, and split the gate beside it, the net's input
+nearest to the diode, off the net at its pin with a sg13g2_buf_8 (split_at_pin). The long wire then ends at the
+buffer's input, whose gate area in the kit's LEF is 0.7254 um2 against the 0.2262 um2 of the flip-flop's SCD, so
+its ratio there falls to under a third; the net keeps its load count, and the buffer is the only cell that the
+legalizer moves. A gate that is itself such a buffer is not split again, and the passes end at one that adds
+neither a diode nor a buffer.
+
+It was tried on the corrected trial's round-3 database above, in a scratch folder, by running the antenna passes
+of the new eco/kit_eco.tcl alone on it (the other scripts as committed):
+
+- Pass 1: OpenROAD's check found net15838 (u_spine/half_latest[132] SCD); repair_antennas put ANTENNA_34 on it,
+  which would have made 9 loads; the pass took it out, split the SCD pin off with kit_3_antenna_split_0 (moved
+  4.5 um by the legalizer), and routed the two nets. Pass 2's check found no violation; the detailed route's DRC
+  report was empty.
+- Round 4's extraction of that database gave "clean": setup +0.019 ns, hold +0.040 ns, no slew, capacitance or
+  fanout violation. The final stage (eco/kit_final.tcl, four threads) found no banned cell and passed its checks.
+- Its final database, copied into the first run's clone, was judged by `signoff run
+  signoff/xeng_top_kit_update.toml --only routing,parasitics,slack,electrical,antenna` (no release bars): all five
+  groups passed, setup +0.019 ns and hold +0.040 ns, wire length 2,326,700 um. The antenna group notes that the
+  partition's inputs have no ANTENNAGATEAREA in its LEF, as in every top run; the stricter own check was not run on
+  this trial.
+
+This is a hand trial on a scratch copy, not a run of `make`: the next release run rebuilds both kit-update ECOs
+with the committed scripts.

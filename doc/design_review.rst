@@ -223,10 +223,10 @@ Runs marked planned do not exist yet and are due with the first full pass of the
        gates of a committed list written from the check's report: a sg13g2_buf_2 beside the partition pin with
        a diode on each of its nets, and a diode beside the spine buffer. The list names the SHA-256 of the ECO
        database's DEF, and the stage stops on another database, an unreadable line or a missing gate.
-     - `make antenna-top` (0 markers in the release 1.0 run), `make antenna-eco-selftest`; run records Release
-       run and Release 1.0 run
+     - `make antenna-top` (0 markers in both release 1.0 runs), `make antenna-eco-selftest`; run records Release
+       run, First release 1.0 run (the stage) and Release 1.0 run
    * - 26
-     - In the release 1.0 run the top's kit-update ECO stopped at its final stage on a net with ten loads, four of
+     - In the first release 1.0 run the top's kit-update ECO stopped at its final stage on a net with ten loads, four of
        them antenna diodes that OpenROAD's repair_antennas put in over three passes without clearing the net,
        and its flow timing read setup -0.08 ns at slow on a dump path that its second round had judged at
        +0.05 ns on estimated wires before rerouting.
@@ -240,4 +240,7 @@ Runs marked planned do not exist yet and are due with the first full pass of the
        rounds 3 and 4 on the run's database cleared setup and fanout; its sign-off found an open net, left by
        ending the antenna passes before routing, which is now routed, and then one antenna gate (319.59) on a
        net at the fanout limit. On that trial's round-3 database the split pass put one buffer at the gate and
-       OpenROAD's antenna check then found no violation; run record Release 1.0 run
+       OpenROAD's antenna check then found no violation (run record First release 1.0 run). In the release 1.0
+       run the top's ECO needed one repair round (round 2's extraction clean, +0.027 / +0.035 ns); its third
+       antenna pass split the same SCD pin off its net, and the kit-update top gave SIGNOFF PASS with the release
+       bars, the stricter antenna check 0 markers; run record Release 1.0 run

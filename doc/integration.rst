@@ -7,10 +7,12 @@ The chip gives it two clocks, two active-low resets, a sample source and a dump 
 pclk, tester access to 20 scan chains and one 1.2 V supply. The port behaviour is that of the Hokiva-XENG
 interface, and these notes add what placing the block needs. Measured figures below are those of the release
 run (run record Release run: `make signoff` from a fresh clone, second invocation, commit `8413ced`) unless a run
-is named. The closure rerun and the release run kept the outline, pins, ports, clocks and scan chains. The
-release 1.0 run (commit `8bc0a9f`) adds the antenna ECO's buffer and three diodes at the top and keeps
-everything else: its sign-off reads setup +0.108 ns and hold +0.045 ns, and its clock-tree check an insertion of
-3.701 ns with 0.587 ns of skew on clk (run record Release 1.0 run).
+is named. The closure rerun and the release run kept the outline, pins, ports, clocks and scan chains. This is release 1.0, commit
+`7b2f8f9`. Its release 1.0 run (one `make signoff` with the release bars on a fresh clone) gave SIGNOFF PASS
+for both levels, frozen and after the kit-update ECO, with every own check passing. It has the antenna ECO's
+buffer and three diodes at the top and keeps everything else of the release run: its sign-off reads setup
++0.108 ns and hold +0.045 ns, and its clock-tree check an insertion of 3.701 ns with 0.587 ns of skew on clk
+(run record Release 1.0 run).
 
 The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so chip wires go round the
 block. Its signal pins are on three edges:
@@ -227,9 +229,9 @@ pins. The chip's own logic must follow the same update.
 
 `make views-kit` writes them, and `make views` writes both sets. The ECO's figures are in the README and in the
 run records Kit-update ECO and Release 1.0 run; the partition's ECO gives SIGNOFF PASS with the release bars in
-the release 1.0 run. The top's ECO gave SIGNOFF PASS on the top before the scan_en fix; in the release 1.0 run
-its final stage stopped on a fanout violation, so the kit-update top's views of that run do not exist (README,
-open items).
+the release 1.0 run, and so does the top's: setup +0.027 ns, hold +0.035 ns, 263.1 mW, IR drop 0.14%, clock
+insertion 3.862 ns with 0.653 ns of skew on clk. Flat timing across both levels after the ECO leaves +0.001 ns of
+setup at slow in func mode, so the kit-update views have almost no setup margin left on that path.
 
 Open items
 ----------
@@ -238,9 +240,9 @@ Of the README's open items, these matter to an integrator:
 
 - The frozen views contain the cells that the kit update bans; the views of the kit update contain none (see
   Views of the kit update).
-- The kit-update top has no sign-off yet (README, open items), so release 1.0 is not declared. The frozen
-  design passes sign-off with the release bars at both levels, and the kit's antenna deck with a diode counted
-  only where it joins the net below the gate's metal finds no marker on either level's GDS.
+- Nothing is open against sign-off at either level, frozen or after the kit-update ECO. The kit's antenna deck
+  with a diode counted only where it joins the net below the gate's metal finds no marker on either level's
+  GDS, frozen or after the ECO.
 - Flat fast-corner hold over both levels is +0.037 ns frozen, and the partition's sign-off hold +0.018 ns.
 - The kit's extra DRC rules were left out at both levels, as at a release of a block over 10,000 cells.
 - The hand-off Liberty views carry no pg_pin, and their area is the cells' and macros', not the outline's.

@@ -7,6 +7,9 @@ Each level is closed again by ECO on its final database of the closure rerun (ru
 partition first, and the top's ECO times the partition by the partition ECO's views. The runs below were made
 stage by stage in the project's build folder on the commit that carries this record, four threads each.
 
+These runs came before the ECO's later rounds and its antenna split; the ECO of release 1.0, with its cells,
+rounds, antenna passes and sign-off at both levels, is in run record Release 1.0 run.
+
 Derived views
 -------------
 

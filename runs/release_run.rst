@@ -162,4 +162,4 @@ Run time                               ECO 8 min, final and GDS 3 min
 =====================================  ==========================================================
 
 The trial's layout was not signed off, and the top's chain of stages did not include the step yet; it has since
-become the stage `antenna-eco-top` (run record Release 1.0 run).
+become the stage `antenna-eco-top` (run record First release 1.0 run).

@@ -61,11 +61,17 @@ release 1, top             xeng_top, base      sign-off        +0.108    n/a    
 release 2, top final       xeng_top, base      final           +0.10     0.00     +0.05   0         0      n/a
 release 2, top             xeng_top, base      sign-off        +0.109    n/a      +0.045  0         0      n/a
 antenna ECO, test bed      xeng_top, base      antenna ECO     n/a       n/a      n/a     0         0      n/a
-rel 1.0, partition         xeng_part, base     sign-off        +0.181    n/a      +0.018  0         0      n/a
-rel 1.0, partition kit     xeng_part, kit      sign-off        +0.058    n/a      +0.032  0         0      n/a
-rel 1.0, top final         xeng_top, base      final           +0.10     0.00     +0.05   0         0      n/a
-rel 1.0, top               xeng_top, base      sign-off        +0.108    n/a      +0.045  0         0      n/a
-rel 1.0, top kit final     xeng_top, kit       stopped         -0.08     -0.08    +0.04   0         n/a    n/a
+1.0 first, partition       xeng_part, base     sign-off        +0.181    n/a      +0.018  0         0      n/a
+1.0 first, partition kit   xeng_part, kit      sign-off        +0.058    n/a      +0.032  0         0      n/a
+1.0 first, top final       xeng_top, base      final           +0.10     0.00     +0.05   0         0      n/a
+1.0 first, top             xeng_top, base      sign-off        +0.108    n/a      +0.045  0         0      n/a
+1.0 first, top kit final   xeng_top, kit       stopped         -0.08     -0.08    +0.04   0         n/a    n/a
+release 1.0, partition     xeng_part, base     sign-off        +0.181    n/a      +0.018  0         0      n/a
+release 1.0, part. kit     xeng_part, kit      sign-off        +0.058    n/a      +0.032  0         0      n/a
+release 1.0, top final     xeng_top, base      final           +0.10     0.00     +0.05   0         0      n/a
+release 1.0, top           xeng_top, base      sign-off        +0.108    n/a      +0.045  0         0      n/a
+release 1.0, top kit fin.  xeng_top, kit       final           +0.03     0.00     +0.03   0         0      n/a
+release 1.0, top kit       xeng_top, kit       sign-off        +0.027    n/a      +0.035  0         0      n/a
 =========================  ==================  ==============  ========  =======  ======  ========  =====  =========
 
 The sign-off rows give sign-off's own worst slacks over both modes and the three corners, with its max-RC
@@ -79,9 +85,11 @@ the floorplans that its global route called for), top_route_signoff.rst (the top
 and first sign-off run), top_closure.rst (the floorplan for the corner-turn crossings, the top's ECO and its
 second sign-off, with the partition's sign-off 3 on the new testbench), full_signoff.rst (one `make signoff` from a
 clean checkout, and the stricter antenna count), closure_rerun.rst (the fixes of the signed-off layouts' findings and
-the rerun of both levels), kit_update_eco.rst (the kit update's derived views and ECO) and release_run.rst (the
-whole `make signoff` from a fresh clone), and release_1_0.rst (the antenna ECO stage, tried in the earlier
-clone, and one uninterrupted `make signoff` with the release bars). The pictures xeng_part_placed.png and
+the rerun of both levels), kit_update_eco.rst (the kit update's derived views and ECO) release_run.rst (the
+whole `make signoff` from a fresh clone), release_1_0_first.rst (the antenna ECO stage, tried in the earlier
+clone, the first uninterrupted `make signoff` with the release bars, whose kit-update top stopped, and the trials
+of its fixes) and release_1_0.rst (the run that gave release 1.0). The pictures xeng_part_placed.png and
 xeng_top_placed.png are drawn by `make pictures` (flow/layout_picture.py) from the last placement of each level,
-and xeng_top_routed.png by `make pictures-final` from the top's final database of the release 1.0 run, which
-drew the same picture, byte for byte, as the earlier release run's.
+and xeng_top_routed.png by `make pictures-final` from the top's final database of the first release 1.0 run, which
+drew the same picture, byte for byte, as the earlier release run's; the release 1.0 run's final DEF of the top is
+that run's.

@@ -72,12 +72,12 @@ xeng_top_kit_update,core_area_um2,1.17647e+07
 xeng_top_kit_update,die_area_um2,1.19197e+07
 xeng_top_kit_update,excepted_endpoints,858
 xeng_top_kit_update,exceptions,9
-xeng_top_kit_update,hold_slack_ns,0.042468
+xeng_top_kit_update,hold_slack_ns,0.034613
 xeng_top_kit_update,lane_cycles_per_vector,144
 xeng_top_kit_update,max_delays_ns,8
 xeng_top_kit_update,period_ns,8.51
-xeng_top_kit_update,power_mw,263.04
-xeng_top_kit_update,setup_slack_ns,0.134091
+xeng_top_kit_update,power_mw,263.085
+xeng_top_kit_update,setup_slack_ns,0.026875
 xeng_top_kit_update,synth_cells,13871
 xeng_top_kit_update,timed_endpoints,14752
-xeng_top_kit_update,wire_length_um,2.32758e+06
+xeng_top_kit_update,wire_length_um,2.32588e+06

@@ -13,31 +13,30 @@ corner turn, scheduler, spine, dump merge and control. It uses 19 SRAM macros.
 The specification is in doc/: the plan (doc/plan.rst), the interface (doc/interface.rst) and the design review
 table (doc/design_review.rst).
 
-## Status
+## Release 1.0
 
-The figures below come from the release 1.0 run (runs/release_1_0.rst): one uninterrupted
-`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit `8bc0a9f`, with an empty build folder, an empty
-HOME and eight flow threads, from 18:54 to 21:44. Each of its sign-off runs used the release bars
-(`signoff run --release`, nothing may be open), and the lock group compared the locked limits.
+Release 1.0 is commit `7b2f8f9`. Its figures come from the release 1.0 run (runs/release_1_0.rst): one
+uninterrupted `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of that commit, with an empty build folder,
+an empty HOME and eight flow threads, from 00:39 to 04:31, exit status 0. It rebuilt both levels from RTL, the
+frozen design and the kit-update ECO, and each of its four sign-off runs used the release bars (`signoff run
+--release`, nothing may be open); the lock group compared the locked limits.
 
 - xeng_part: SIGNOFF PASS with the release bars (30 groups), setup +0.181 ns, hold +0.018 ns.
 - xeng_top: SIGNOFF PASS with the release bars (31 groups), setup +0.108 ns, hold +0.045 ns, 257.3 mW.
 - xeng_part after the kit-update ECO: SIGNOFF PASS with the release bars (31 groups), setup +0.058 ns, hold
   +0.032 ns.
-- xeng_top after the kit-update ECO: not judged. The ECO's final stage stopped on one fanout violation (a net
-  that OpenROAD's antenna repair had given four diodes, ten loads against 8), and its flow timing read setup
-  -0.08 ns at slow on one dump path, after the second round's rerouting. `make signoff` therefore ended with
-  exit status 2.
-- Own checks: every own check of the frozen design passes with its self-test, the stricter antenna check at both
-  levels included (0 markers on the whole top, with the antenna ECO now a stage of the top's chain), and so do
-  the partition's kit-update checks. The kit-update top's checks did not run.
+- xeng_top after the kit-update ECO: SIGNOFF PASS with the release bars (32 groups), setup +0.027 ns, hold
+  +0.035 ns, 263.1 mW.
+- Own checks: every own check passes with its self-test at both levels, frozen and after the ECO: floorplan,
+  scan shift, four-state reset, idle power (4.3% frozen and after the ECO), flat timing across both levels
+  (+0.282 / +0.037 ns frozen, +0.001 / +0.035 ns after the ECO), clock tree (3.701 and 3.862 ns), the stricter
+  antenna check (0 markers on each level, frozen and after the ECO), the antenna ECO stage's self-test, the
+  derived views and no banned cell after the ECO.
 
-The frozen design is thus signed off at both levels from one `make signoff` on a clean clone. Release 1.0 is not
-declared, since the kit-update top has no sign-off. The kit-update ECO now runs up to four rounds, each later one
-repairing only where the extraction of the last result shows a miss, and takes out any new antenna diode that
-would take its net over 8 loads (runs/release_1_0.rst). Trials on the run's database cleared the timing and
-fanout misses, and sign-off of the last one still fails one antenna gate (319.59 on a net at the fanout limit),
-which the ECO does not yet mend.
+Later commits change only the docs, the run records and the kit-update top's row of runs/signoff.csv. The first
+run with the release bars, on commit `8bc0a9f` (runs/release_1_0_first.rst), gave the same frozen results and the
+same partition ECO; its kit-update top stopped at its final stage on a net that repeated antenna diodes had taken
+to ten loads, which `7b2f8f9` mends by splitting the gate off the net with a buffer instead.
 
 RTL freeze: the RTL was frozen at commit `b2b8321`. One change followed, for a reason from a report: the top's
 sign-off crossings check failed scan chain 3, which ended on a synchronizer's first stage because four synchronizer
@@ -67,21 +66,21 @@ row names another run:
 | Partition setup / hold, sign-off | at least 0 | +0.181 ns (func, slow) / +0.018 ns (fast) | +0.058 / +0.032 ns | release 1.0 run |
 | Partition power, static IR drop | IR drop 0.5% of the 2% | 53.5 mW, 0.11% (1.33 mV) | 54.7 mW, 0.11% (1.34 mV) | release 1.0 run |
 | Partition DRC, LVS, antennas, sign-off | clean | 0 markers, pass, 0 | 0 markers, pass, 0 | release 1.0 run |
-| Top sign-off, both modes | SIGNOFF PASS | PASS with the release bars, 31 groups | not judged: the ECO's final stage stopped on a fanout violation (setup -0.08 ns in its flow timing); PASS, 31 groups, on the ECO of the top before the scan_en fix (`--record` run) | release 1.0 run |
-| Top setup / hold, sign-off | at least 0 | +0.108 ns (func, slow) / +0.045 ns (fast) | +0.134 / +0.042 ns (`--record` run) | release 1.0 run |
-| Top power and static IR drop, sign-off | IR drop 0.5% of the 2% | 257.3 mW (221.5 mW macros, partitions included), 0.13% (1.61 mV) | 263.0 mW (226.4 mW macros), 0.14% (1.68 mV) (`--record` run) | release 1.0 run |
-| Top DRC, LVS, antennas, sign-off | clean | 0 markers, pass, 0 | 0 markers, pass, 0 (`--record` run) | release 1.0 run |
-| Banned cells left | none | not applicable (the frozen partition holds buf_1, which the check's self-test uses) | 2,428 swapped at the top (1,432 buf_1, 996 inv_1) and 5,504 in the partition (2,983 buf_1, 2,521 inv_1); the check itself (kit-banned) did not run in the release 1.0 run | `make kit-banned` |
-| Antennas, stricter diode count, own script | no gate over 200 | partition 0; top 0 markers in 31 rules, after the antenna ECO stage (the release run's two gates, 322.5 and 200.4, cleared) | partition 0; top not run | `make antenna-part`, `make antenna-top`, `kit-` twins |
+| Top sign-off, both modes | SIGNOFF PASS | PASS with the release bars, 31 groups | PASS with the release bars, 32 groups | release 1.0 run |
+| Top setup / hold, sign-off | at least 0 | +0.108 ns (func, slow) / +0.045 ns (fast) | +0.027 ns (func, slow) / +0.035 ns (fast) | release 1.0 run |
+| Top power and static IR drop, sign-off | IR drop 0.5% of the 2% | 257.3 mW (221.5 mW macros, partitions included), 0.13% (1.61 mV) | 263.1 mW (226.4 mW macros), 0.14% (1.63 mV) | release 1.0 run |
+| Top DRC, LVS, antennas, sign-off | clean | 0 markers, pass, 0 | 0 markers, pass, 0 | release 1.0 run |
+| Banned cells left | none | not applicable (the frozen partition holds buf_1, which the check's self-test uses) | none of 5 in any ECO database or netlist; swapped: 1,432 buf_1 and 996 inv_1 at the top, 2,983 buf_1 and 2,521 inv_1 in the partition | `make kit-banned` |
+| Antennas, stricter diode count, own script | no gate over 200 | partition 0; top 0 markers in 31 rules, after the antenna ECO stage | partition 0; top 0 markers in 31 rules | `make antenna-part`, `make antenna-top`, `kit-` twins |
 | Partition flat timing, own script | no negative slack | func/slow +0.466, fast hold +0.027; shift +4.430 / +0.027 | func/slow +0.058, fast hold +0.032; shift +4.510 / +0.032 | `make flat-timing-part` |
-| Flat timing across both levels, own script | no negative slack | func/slow +0.282, fast hold +0.037; shift +2.536 / +0.037 | not run | `make flat-timing` |
+| Flat timing across both levels, own script | no negative slack | func/slow +0.282, fast hold +0.037; shift +2.536 / +0.037 | func/slow +0.001, fast hold +0.035; shift +2.520 / +0.035 | `make flat-timing` |
 | Partition insertion and skew, own script | insertion at most 5.1 ns | 2.737 ns (4.5 ns budget), skew 0.183 ns | 2.864 ns, skew 0.235 ns | `make clock-tree-part` |
-| Top clock tree, own script | insertion at most 4.5 ns (5.1 ns with the partition) | clk 3.701 ns, skew 0.587 ns; pclk 0.722 ns, skew 0.065 ns | not run | `make clock-tree` |
-| Hold buffers, own script | under 10% of cell area | partition 202, 0.31%; top 919, 1.93%; 0.57% over the chip | partition 203, 0.31%; top not run | `make clock-tree-part`, `make clock-tree` |
-| Scan shift, own script | every chain shifts | partition 4 chains of 1,002/1,002/1,002/1,000; top 4 chains of 928/925/925/124 and the 16 partition chains | partition 4 chains; top not run | `make scan-shift-part`, `make scan-shift-top` |
-| Four-state reset, own script | no control output unknown after reset | pass: RTL of both levels, both final netlists | not run | `make reset-x` |
-| Idle standard-cell power, own script | at most 15% of full load | 4.3% (11.4 of 265.4 mW), final netlists and SPEFs of both levels, every cell output annotated | not run | `make idle-power` |
-| Floorplan check, final layouts | as planned; after the ECO, every macro and pin as frozen | partition 33 of 33, top 56 of 56 | not run | `make check-final` |
+| Top clock tree, own script | insertion at most 4.5 ns (5.1 ns with the partition) | clk 3.701 ns, skew 0.587 ns; pclk 0.722 ns, skew 0.065 ns | clk 3.862 ns, skew 0.653 ns; pclk 0.760 ns, skew 0.070 ns | `make clock-tree` |
+| Hold buffers, own script | under 10% of cell area | partition 202, 0.31%; top 919, 1.93%; 0.57% over the chip | partition 203, 0.31%; top 943, 1.96%; 0.57% over the chip | `make clock-tree-part`, `make clock-tree` |
+| Scan shift, own script | every chain shifts | partition 4 chains of 1,002/1,002/1,002/1,000; top 4 chains of 928/925/925/124 and the 16 partition chains | the same chains at both levels | `make scan-shift-part`, `make scan-shift-top` |
+| Four-state reset, own script | no control output unknown after reset | pass: RTL of both levels, both final netlists | pass: both final netlists | `make reset-x` |
+| Idle standard-cell power, own script | at most 15% of full load | 4.3% (11.4 of 265.4 mW), final netlists and SPEFs of both levels, every cell output annotated | 4.3% (11.6 of 272.3 mW), every cell output annotated | `make idle-power` |
+| Floorplan check, final layouts | as planned; after the ECO, every macro and pin as frozen | partition 33 of 33, top 56 of 56 | every item at both levels, 3 of 3 and 11 of 11 macros as frozen; pins, pin order and outline by sign-off's frozen group | `make check-final` |
 | Die aspect | 1.6:1 | 4,367.10 x 2,729.44 um, 1.600 | unchanged | `make check-top` |
 | Partition starting utilization | 52% | 52.2% | unchanged | `make check-part` |
 | Partition channels | at most 40 um | 39.90 um | unchanged | `make check-top` |
@@ -125,9 +124,9 @@ tree with hold-buffer area (`clock-tree-part`, `clock-tree`) and the kit's anten
 count (`antenna-part`, `antenna-top`). The same checks run on the ECO's results as `kit-*` targets
 (eco/kit_checks.mk), with `kit-banned`, which fails on any banned cell in an ECO database or netlist and is seen
 to fail on the frozen partition, and `antenna-eco-selftest`. The four branches run side by side. In the release
-1.0 run the partition was built in 32 minutes and the top after it in 57, all three sign-off verdicts and the
-frozen own checks came within 2 h 40 min of the start, and the top's kit-update ECO, on eight threads, ended at
-2 h 50 min (runs/release_1_0.rst). `make signoff SIGNOFF_FLAGS=--release` gives each sign-off run the release
+1.0 run the partition was built in 33 minutes and the top after it in 68, the frozen levels' verdicts came at
+59 min and 2 h 21 min, the top's kit-update ECO, on eight threads, ended at 2 h 42 min, and the whole run at
+3 h 53 min (runs/release_1_0.rst). `make signoff SIGNOFF_FLAGS=--release` gives each sign-off run the release
 bars.
 
 Tools: the project needs the installed `signoff` command, which is its sign-off, together with
@@ -152,28 +151,19 @@ the IHP SG13G2 kit ($PDK_ROOT/ihp-sg13g2). build/ holds every result and is not 
 
 ## Open items
 
-The frozen design passes sign-off with the release bars and every own check at both levels from one `make
-signoff` on a clean clone (runs/release_1_0.rst). Release 1.0 is not declared: the kit-update top was not
-judged.
+Release 1.0 (commit `7b2f8f9`) passes sign-off with the release bars in all four configurations and every own
+check, frozen and after the kit-update ECO, from one `make signoff` on a clean clone (runs/release_1_0.rst).
+signoff/pending does not exist, since nothing is open against sign-off. What is left are weaknesses:
 
-What is left:
-
-- The kit-update top. In the release 1.0 run its final stage stopped on a net with ten loads, four of them
-  antenna diodes that OpenROAD's repair_antennas had added over three passes without clearing the net, and its
-  flow timing read setup -0.08 ns at slow on u_part0's dump_data[98] to u_dump/integration[15] after the second
-  round's rerouting. The ECO now runs up to four rounds, each later one timing the last result on its own
-  extraction and repairing only where it misses (eco/eco.mk). A new diode that would take its net over 8 loads
-  is taken out again and the gate beside it is split off the net at its pin by a sg13g2_buf_8, whose input gate
-  area (0.7254 um2) is over three times a scan flip-flop input's (0.2262 um2); every antenna pass is routed
-  (eco/kit_eco.tcl). Tried by hand on the run's round-2 database, round 3 repaired and round 4 found it clean
-  (setup +0.019 ns, hold +0.040 ns, no violation); sign-off's routing, parasitics, slack and electrical groups
-  passed and antenna failed one spine gate on net15838 (319.59 against 200), whose diode had been taken out.
-  The split pass, run on that trial's round-3 database, put one buffer at that gate, and OpenROAD's antenna
-  check then found no violation. The next `make signoff SIGNOFF_FLAGS=--release` on a clean clone decides the
-  kit-update top and release 1.0; the pending row was taken out for it, since the release bars allow nothing
-  open, and goes back with its figures if the top misses.
-- Repeated script code, left since moving it reruns both levels' flows from the floorplan and both ECOs, which
-  the release 1.0 run did not have time for (the `duplicates` tool lists each pair):
+- Flat timing of the kit-update top across both levels leaves +0.001 ns of setup at slow in func mode (sign-off,
+  with the partitions timed by their Liberty views, reads +0.027 ns). The ECO's round verdict judges the top's
+  own extraction with the partitions' views and so does not see the 26 ps difference; a later kit change that
+  costs a few picoseconds on that path would fail the flat check.
+- The kit-update top's antenna passes took 50 of its 62 minutes, three passes of a detailed route each; the
+  third pass split one gate (u_spine/half_latest[132] SCD) off its net with a sg13g2_buf_8 because its net was at
+  the fanout limit.
+- Repeated script code, left since moving it reruns both levels' flows from the floorplan and both ECOs and so
+  would leave the release 1.0 figures without the run that made them (the `duplicates` tool lists each pair):
   eco/kit_load.tcl repeats flow/load.tcl's constraint reading, library loop and SPEF divider rewrite;
   eco/kit_final.tcl repeats flow/final.tcl's net renaming; flow/route_steps.tcl's two SRAM-driver sizing
   procedures walk the SRAM inputs with the same loop; the global route steps of flow/xeng_part/route.tcl and
@@ -182,9 +172,11 @@ What is left:
   kit-update stage rules out twice; checks/clock_tree/verdict.tcl and checks/flat_timing/verdict.tcl read their
   sessions' results with the same loop. The route step's split_at_pin and the legalization and unrouting of
   changed cells of the top's ECO, the antenna ECO and the kit-update ECO are in flow/eco_steps.tcl.
-- The kit-update top's record row in runs/signoff.csv comes from its `--record` run on the ECO of the top's
-  final database before the scan_en fix (SIGNOFF PASS, 31 groups). No later run judged the kit-update top, so
-  whether its figures stay within 2% of that row is not known.
+- The kit-update top's row in runs/signoff.csv: its slack, power and wire length were renewed from the release 1.0
+  run's database by `signoff run signoff/xeng_top_kit_update.toml --only slack,power,ir,routing --record` after
+  the run (setup +0.027 ns, hold +0.035 ns, 263.08 mW, 2,325,880 um); its other figures, cell area among them
+  (437,993 against the release's 436,786 um2), stay those of the `--record` run on the ECO of the top before the
+  scan_en fix, and the release run's record group found every figure within 2% of that row.
 - The antenna ECO stage mends a committed list of gates, which names the DEF of the ECO database that it was
   made from; any change before the stage that moves that DEF stops the stage until `make antenna-gates-top` (about
   an hour) writes the list again.

@@ -177,6 +177,9 @@ signoff/pending does not exist, since nothing is open against sign-off. What is 
   the run (setup +0.027 ns, hold +0.035 ns, 263.08 mW, 2,325,880 um); its other figures, cell area among them
   (437,993 against the release's 436,786 um2), stay those of the `--record` run on the ECO of the top before the
   scan_en fix, and the release run's record group found every figure within 2% of that row.
+- Two comments of eco/kit_eco.tcl (the round verdict and the antenna passes) say "the release 1.0 run" for the run
+  that run record First release 1.0 run holds. They stay as written, since the file is an input of the release's
+  kit-update stages and a change would rerun both ECOs.
 - The antenna ECO stage mends a committed list of gates, which names the DEF of the ECO database that it was
   made from; any change before the stage that moves that DEF stops the stage until `make antenna-gates-top` (about
   an hour) writes the list again.

@@ -5,13 +5,13 @@ Hokiva-XENG integration notes
 It holds seven SRAM macros and four copies of the partition `xeng_part`, which hold three more each, 19 in all.
 The chip gives it two clocks, two active-low resets, a sample source and a dump sink on clk, an APB3 master on
 pclk, tester access to 20 scan chains and one 1.2 V supply. The port behaviour is that of the Hokiva-XENG
-interface, and these notes add what placing the block needs. Measured figures below are those of the release
-run (run record Release run: `make signoff` from a fresh clone, second invocation, commit `8413ced`) unless a run
-is named. The closure rerun and the release run kept the outline, pins, ports, clocks and scan chains. This is release 1.0, commit
-`7b2f8f9`. Its release 1.0 run (one `make signoff` with the release bars on a fresh clone) gave SIGNOFF PASS
-for both levels, frozen and after the kit-update ECO, with every own check passing. It has the antenna ECO's
-buffer and three diodes at the top and keeps everything else of the release run: its sign-off reads setup
-+0.108 ns and hold +0.045 ns, and its clock-tree check an insertion of 3.701 ns with 0.587 ns of skew on clk
+interface, and these notes add what placing the block needs. Measured figures below are those of the release run
+(run record Release run: `make signoff` from a fresh clone, second invocation, commit `8413ced`) unless a run is
+named. The closure rerun and the release run kept the outline, pins, ports, clocks and scan chains. This is
+release 1.0, commit `7b2f8f9`. Its release 1.0 run (one `make signoff` with the release bars on a fresh clone)
+gave SIGNOFF PASS for both levels, frozen and after the kit-update ECO, with every own check passing. It has the
+antenna ECO's buffer and three diodes at the top and keeps everything else of the release run: its sign-off reads
+setup +0.108 ns and hold +0.045 ns, and its clock-tree check an insertion of 3.701 ns with 0.587 ns of skew on clk
 (run record Release 1.0 run).
 
 The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so chip wires go round the

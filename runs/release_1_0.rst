@@ -69,8 +69,8 @@ configurations. The kit-update configurations' frozen group compared each ECO la
 ports, pins, pin order, outline and logic, and passed. Record passed in each against runs/signoff.csv as
 committed; for the kit-update top that is the row of its `--record` run on the ECO of the top before the scan_en
 fix, which the new figures match within 2% (setup +0.027 against +0.134 ns, inside 2% of the 8.51 ns period).
-The worst setup of the kit-update top is func at slow, its worst hold func at fast; shift mode has +2.755 ns and
-+0.035 ns.
+The worst setup of the kit-update top is func at slow, its worst hold func at fast; shift mode has setup +2.755 ns
+and hold +0.035 ns.
 
 After the run, `signoff run signoff/xeng_top_kit_update.toml --only slack,power,ir,routing --record` in the
 run's clone, with an output folder of its own, renewed the kit-update top's setup, hold, power and wire length

@@ -9,7 +9,7 @@ KIT_DIR := $(XENG_ROOT)/build/kit_update
 KIT_THREADS_xeng_part ?= 4
 KIT_THREADS_xeng_top ?= 8
 KIT_VIEWS_SOURCES := $(wildcard $(XENG_ROOT)/eco/derive_views.py $(XENG_ROOT)/eco/views.mk)
-KIT_SCRIPTS := $(addprefix $(XENG_ROOT)/eco/,kit_load.tcl kit_eco.tcl round_verdict.tcl) \
+KIT_SCRIPTS := $(addprefix $(XENG_ROOT)/eco/,eco.mk kit_load.tcl kit_eco.tcl round_verdict.tcl) \
   $(addprefix $(XENG_ROOT)/flow/,common.tcl route_steps.tcl extracted_slew.tcl) \
   $(XENG_ROOT)/checks/flat_timing/sessions.sh $(wildcard $(XENG_ROOT)/checks/flat_timing/*.tcl)
 
@@ -21,27 +21,32 @@ kit_stage = cd $(XENG_ROOT) && $(4) $(call kit_env,$(1)) \
   || { tail -n 30 $(KIT_DIR)/$(1)/$(3).log; exit 1; }
 
 # kit_rounds: level. Each round extracts the last result in a session of its own, then repairs and routes in a
-# second. The first round always repairs, as it swaps the banned cells. Each later round repairs only where
-# eco/round_verdict.tcl finds a miss on the last result: at the partition on the ECO's own timing, at the top
-# also on flat timing with the partition's ECO netlist and parasitics, which the partition's views do not
-# match exactly at the boundary. The rounds end at the first without a miss or after the fourth, and the final
-# stage starts from the last round that repaired.
+# second. The first round always repairs, as it swaps the banned cells, with the level's first margins. Each
+# later round repairs only where eco/round_verdict.tcl finds a miss on the last result: at the partition on the
+# ECO's own timing, at the top also on flat timing with the partition's ECO netlist and parasitics, which the
+# partition's views do not match exactly at the boundary. The rounds end at the first without a miss or once
+# the fourth round's result is judged, and the final stage starts from the round whose result scored best.
 kit_rounds = \
   $(call kit_stage,$(1),eco/kit_eco.tcl,kit_extract_1,KIT_ECO=extract KIT_ROUND=1) && \
+  echo "repair $(KIT_FIRST_MARGINS_$(1))" > $(KIT_DIR)/$(1)/kit_round_1.verdict && \
   $(call kit_stage,$(1),eco/kit_eco.tcl,kit_eco_1,KIT_ECO=repair KIT_ROUND=1) && \
-  for round in 2 3 4; do \
+  for round in 2 3 4 5; do \
     ($(call kit_stage,$(1),eco/kit_eco.tcl,kit_extract_$$round,KIT_ECO=extract KIT_ROUND=$$round)) || exit 1; \
     $(call kit_flat_$(1),$$round) \
     tclsh $(XENG_ROOT)/eco/round_verdict.tcl $(KIT_DIR)/$(1)/kit_round_$$round.timing $(KIT_TARGETS_$(1)) \
       $(KIT_DIR)/$(1)/kit_round_$$round.verdict $(if $(kit_flat_$(1)),$(KIT_DIR)/$(1)/kit_flat_$$round/xeng_top) || exit 1; \
-    if grep -qx clean $(KIT_DIR)/$(1)/kit_round_$$round.verdict; then break; fi; \
+    if grep -qx clean $(KIT_DIR)/$(1)/kit_round_$$round.verdict || [ $$round = 5 ]; then break; fi; \
     ($(call kit_stage,$(1),eco/kit_eco.tcl,kit_eco_$$round,KIT_ECO=repair KIT_ROUND=$$round)) || exit 1; \
   done
 
 # Setup and hold targets of the round verdict, in ns: at the partition on its own timing, at the top on flat
-# timing.
-KIT_TARGETS_xeng_part := 0.05 0
+# timing of the paths that cross the boundary. Flat timing reads hold on the partition's scan hops 10 to 15 ps
+# below the partition's own figure, so the partition aims at 50 ps. The first round's setup and hold margins
+# follow.
+KIT_TARGETS_xeng_part := 0.05 0.05
 KIT_TARGETS_xeng_top := 0.05 0.035
+KIT_FIRST_MARGINS_xeng_part := 0.100 0.060
+KIT_FIRST_MARGINS_xeng_top := 0.100 0.040
 
 # kit_flat_xeng_top: round. Flat timing of the round's start in every mode and corner. A session that misses
 # its slack is the verdict's to judge, so only a session that does not end counts as a failure, there.
@@ -70,14 +75,14 @@ KIT_PART_SYNTH := $(KIT_PART_DIR)/1_2_yosys.v
 KIT_PART_ECO := $(KIT_PART_DIR)/eco.$(call stage_hash,$(PART_FINAL),$(KIT_VIEWS_SOURCES) $(KIT_SCRIPTS))
 KIT_PART_FINAL := $(KIT_PART_DIR)/final.$(call stage_hash,$(KIT_PART_ECO),$(XENG_ROOT)/eco/kit_final.tcl)
 KIT_PART_GDS := $(KIT_PART_DIR)/gds.$(call stage_hash,$(KIT_PART_FINAL),$(XENG_ROOT)/flow/stream.sh)
-KIT_PART_ABSTRACT := $(KIT_PART_DIR)/abstract.$(call stage_hash,$(KIT_PART_FINAL),$(XENG_ROOT)/eco/kit_abstract.tcl)
+KIT_PART_ABSTRACT := $(KIT_PART_DIR)/abstract.$(call stage_hash,$(KIT_PART_FINAL),$(XENG_ROOT)/eco/kit_abstract.tcl $(XENG_ROOT)/flow/view_checks.tcl)
 
 KIT_TOP_DIR := $(KIT_DIR)/xeng_top
 KIT_TOP_SYNTH := $(KIT_TOP_DIR)/1_2_yosys.v
 KIT_TOP_ECO := $(KIT_TOP_DIR)/eco.$(call stage_hash,$(TOP_FINAL) $(KIT_PART_ABSTRACT),$(KIT_VIEWS_SOURCES) $(KIT_SCRIPTS))
 KIT_TOP_FINAL := $(KIT_TOP_DIR)/final.$(call stage_hash,$(KIT_TOP_ECO),$(XENG_ROOT)/eco/kit_final.tcl)
 KIT_TOP_GDS := $(KIT_TOP_DIR)/gds.$(call stage_hash,$(KIT_TOP_FINAL) $(KIT_PART_GDS),$(XENG_ROOT)/flow/stream.sh)
-KIT_TOP_ABSTRACT := $(KIT_TOP_DIR)/abstract.$(call stage_hash,$(KIT_TOP_FINAL),$(XENG_ROOT)/eco/kit_abstract.tcl)
+KIT_TOP_ABSTRACT := $(KIT_TOP_DIR)/abstract.$(call stage_hash,$(KIT_TOP_FINAL),$(XENG_ROOT)/eco/kit_abstract.tcl $(XENG_ROOT)/flow/view_checks.tcl)
 
 kit-eco: kit-eco-part kit-eco-top
 kit-eco-part: $(KIT_PART_GDS) $(KIT_PART_ABSTRACT) $(KIT_PART_SYNTH) kit-banned-libs

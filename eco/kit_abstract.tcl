@@ -1,4 +1,5 @@
 source eco/kit_load.tcl
+source flow/view_checks.tcl
 
 # TIMING VIEW AND ABSTRACT
 # One corner is loaded in each session, with that corner's scaled SPEF. The constraints' driving cell is left
@@ -12,6 +13,7 @@ if {[info exists clock_pin_slew]} {
   set_input_transition [dict get $clock_pin_slew $corners] [get_ports clk]
 }
 write_timing_model -library_name ${level}_$corners -cell_name $level $run_dir/${level}_$corners.lib
+derate_view_checks $run_dir/${level}_$corners.lib
 if {$corners eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $run_dir/$level.lef
 }

@@ -115,21 +115,16 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # Hold is repaired by buffers of drive 2 and up, as no delay cell is left. Slew and capacitance keep a 20%
-# margin. Setup and hold keep the margins that the last round's verdict asks for, which cover the rerouted
-# nets and, at the top, the difference between the partitions' views and their netlists. Later rounds repair
-# setup without new buffers: on a net that an earlier round changed, rebuffering stops with RSZ-0074, as the
-# net's global route reaches only one pin. Should the first round stop so, it sizes only.
-set setup_margin 0.1
-set hold_margin 0.04
-if {$round > 1} {
-  lassign [split [string trim [read [open $run_dir/kit_round_$round.verdict]]]] verdict setup_margin hold_margin
-}
+# margin. Setup and hold keep the margins that the round's verdict asks for, which cover the rerouted nets and,
+# at the top, the difference between the partitions' views and their netlists. Sizing alone cannot mend the
+# partition's worst paths, long chains of nand3_1 and nand4_1 that have no larger drive, so every round may
+# buffer. On a net that an earlier round changed, rebuffering can stop with RSZ-0074, as the net's global
+# route reaches only one pin, and the round then sizes only.
+lassign [split [string trim [read [open $run_dir/kit_round_$round.verdict]]]] verdict setup_margin hold_margin
 puts "kit: round $round repairs with setup margin $setup_margin ns and hold margin $hold_margin ns"
 repair_design -slew_margin 20 -cap_margin 20
-if {$round > 1 || [catch {repair_timing -setup -repair_tns 100 -setup_margin $setup_margin} message]} {
-  if {$round == 1} {
-    puts "kit: setup repair with buffers stopped ($message), sizing only"
-  }
+if {[catch {repair_timing -setup -repair_tns 100 -setup_margin $setup_margin} message]} {
+  puts "kit: setup repair with buffers stopped ($message), sizing only"
   repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffering
 }
 repair_timing -hold -hold_margin $hold_margin

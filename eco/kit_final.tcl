@@ -1,14 +1,24 @@
 source eco/kit_load.tcl
 
 # FINAL DATABASE
-# The routed database is written out whole before extraction, as the hand-off views read it.
-# It starts from the last round that repaired (eco/eco.mk).
+# The routed database is written out whole before extraction, as the hand-off views read it. It is the result
+# of the round that the next round's verdict scored best (eco/eco.mk), since a round can lose on extraction
+# what its repair gained.
 set ::clock_tree_built 1
-set rounds [lsort -integer [lmap file [glob -directory $run_dir {kit_eco_[0-9].odb}] {
-  regsub {^.*kit_eco_([0-9])\.odb$} $file {\1}
-}]]
-puts "kit: final database from round [lindex $rounds end]"
-open_database $run_dir/kit_eco_[lindex $rounds end].odb
+set best {}
+foreach file [lsort [glob -directory $run_dir {kit_eco_[0-9].odb}]] {
+  regexp {kit_eco_([0-9])\.odb$} $file all round
+  set verdict $run_dir/kit_round_[expr {$round + 1}].verdict
+  if {![file readable $verdict] || ![regexp {\nscore (\S+)} [read [open $verdict]] all score]} {
+    utl::error FLW 205 "round $round has no scored verdict in $verdict"
+  }
+  puts "kit: round $round result scores $score ns"
+  if {$best eq {} || $score > [lindex $best 1]} {
+    set best [list $round $score]
+  }
+}
+puts "kit: final database from round [lindex $best 0]"
+open_database $run_dir/kit_eco_[lindex $best 0].odb
 set renamed [write_final_database]
 puts "kit: $renamed nets renamed"
 

@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/view_checks.tcl
 
 # TIMING VIEW AND ABSTRACT
 # One corner is loaded in each session, with the extraction scaled as sign-off scales it at that corner. The
@@ -13,6 +14,7 @@ if {[info exists clock_pin_slew]} {
   set_input_transition [dict get $clock_pin_slew $corners] [get_ports clk]
 }
 write_timing_model -library_name ${level}_$corners -cell_name $level $run_dir/${level}_$corners.lib
+derate_view_checks $run_dir/${level}_$corners.lib
 if {$corners eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $run_dir/$level.lef
 }

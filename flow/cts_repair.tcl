@@ -18,7 +18,10 @@ report_clock_latency -scenes fast
 report_slack
 
 # TIMING REPAIR
-# Hold is repaired with 40 ps to spare at both corners, from buffers of drive 2 and up.
+# Slew, capacitance and long wires come first. The tree stage moves unit gates and the enables that feed them,
+# and a top input such as dump_ready then drove 1.6 ns of unbuffered wire, which only global route's repair
+# mended. Hold is repaired with 40 ps to spare at both corners, from buffers of drive 2 and up.
+repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.04
 detailed_placement

@@ -53,7 +53,7 @@ PART_ROUTE := $(PART_DIR)/route.$(call stage_hash,$(PART_GRT),$(addprefix $(XENG
 PART_ECO := $(PART_DIR)/eco.$(call stage_hash,$(PART_ROUTE),$(addprefix $(XENG_ROOT)/flow/,route_steps.tcl eco.tcl))
 PART_FINAL := $(PART_DIR)/final.$(call stage_hash,$(PART_ECO),$(XENG_ROOT)/flow/final.tcl)
 PART_GDS := $(PART_DIR)/gds.$(call stage_hash,$(PART_FINAL),$(XENG_ROOT)/flow/stream.sh)
-PART_ABSTRACT := $(PART_DIR)/abstract.$(call stage_hash,$(PART_FINAL),$(XENG_ROOT)/flow/abstract.tcl)
+PART_ABSTRACT := $(PART_DIR)/abstract.$(call stage_hash,$(PART_FINAL),$(addprefix $(XENG_ROOT)/flow/,abstract.tcl view_checks.tcl))
 
 synth-part: $(PART_SYNTH)
 floorplan-part: $(PART_FLOORPLAN)
@@ -153,7 +153,7 @@ TOP_SYNTH := $(TOP_DIR)/synth.$(call stage_hash,$(FLOW_VARIANT),$(XENG_TOP_FILES
 # The top follows the partition's outline and pins, which are fixed once the partition is routed. A later
 # metal ECO of the partition changes neither, so it does not run the top's stages again; sign-off and flat
 # timing read the partition's final views.
-TOP_FLOORPLAN := $(TOP_DIR)/floorplan.$(call stage_hash,$(TOP_SYNTH) $(PART_ROUTE),$(addprefix $(XENG_ROOT)/flow/,load.tcl common.tcl xeng_top/settings.tcl xeng_top/floorplan.tcl))
+TOP_FLOORPLAN := $(TOP_DIR)/floorplan.$(call stage_hash,$(TOP_SYNTH) $(PART_ABSTRACT),$(addprefix $(XENG_ROOT)/flow/,load.tcl common.tcl xeng_top/settings.tcl xeng_top/floorplan.tcl))
 TOP_SCAN := $(TOP_DIR)/scan.$(call stage_hash,$(TOP_FLOORPLAN),$(XENG_ROOT)/flow/scan_replace.tcl)
 TOP_PDN := $(TOP_DIR)/pdn.$(call stage_hash,$(TOP_SCAN),$(addprefix $(XENG_ROOT)/flow/,grid.tcl xeng_top/pdn.tcl))
 TOP_GPL := $(TOP_DIR)/gpl.$(call stage_hash,$(TOP_PDN),$(addprefix $(XENG_ROOT)/flow/,global_place.tcl scan_stitch.tcl))
@@ -163,7 +163,7 @@ TOP_GRT := $(TOP_DIR)/grt.$(call stage_hash,$(TOP_CTS),$(addprefix $(XENG_ROOT)/
 TOP_ROUTE := $(TOP_DIR)/route.$(call stage_hash,$(TOP_GRT),$(addprefix $(XENG_ROOT)/flow/,route_steps.tcl xeng_top/route.tcl))
 TOP_ECO := $(TOP_DIR)/eco.$(call stage_hash,$(TOP_ROUTE),$(addprefix $(XENG_ROOT)/flow/,route_steps.tcl extracted_slew.tcl xeng_top/eco.tcl))
 TOP_FINAL := $(TOP_DIR)/final.$(call stage_hash,$(TOP_ECO),$(XENG_ROOT)/flow/final.tcl)
-TOP_ABSTRACT := $(TOP_DIR)/abstract.$(call stage_hash,$(TOP_FINAL),$(XENG_ROOT)/flow/abstract.tcl)
+TOP_ABSTRACT := $(TOP_DIR)/abstract.$(call stage_hash,$(TOP_FINAL),$(addprefix $(XENG_ROOT)/flow/,abstract.tcl view_checks.tcl))
 TOP_GDS := $(TOP_DIR)/gds.$(call stage_hash,$(TOP_FINAL) $(PART_GDS),$(XENG_ROOT)/flow/stream.sh)
 
 synth-top: $(TOP_SYNTH)

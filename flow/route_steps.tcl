@@ -355,16 +355,105 @@ proc repair_antennas_within_fanout {prefix} {
     unroute_nets $buffers {SIGNAL CLOCK}
     global_route -end_incremental
   }
+  lassign [protect_far_gates $prefix 150.0] far_diodes far_buffers
+  incr placed $far_diodes
+  lappend buffers {*}$far_buffers
   set added [expr {[dict size [diodes]] - [dict size $before]}]
   puts "$prefix: $placed diodes placed, $added kept, [llength $buffers] buffers added"
   return [list $placed $added $buffers]
+}
+
+# GATES FAR FROM THEIR DRIVER
+# OpenROAD's check credits the driver's diffusion on every layer of a net. The kit's deck, counted strictly,
+# credits it only on layers through which the driver already joins the gate, so a long run that reaches the
+# driver only through a higher layer counts against the gate alone (202 against 200 on 257 um of Metal4, which
+# OpenROAD read as 228 and allowed). A gate on a signal net without a diode whose cumulative ratio on Metal1 to
+# Metal5 exceeds the limit therefore gets a diode beside it, whatever the driver. The new cells are legalized
+# and their nets routed again. Returns the diodes and the buffers placed.
+proc protect_far_gates {prefix limit} {
+  global run_dir
+  set block [ord::get_db_block]
+  set protected_nets [dict create]
+  foreach name [dict keys [diodes]] {
+    set net [[[$block findInst $name] findITerm A] getNet]
+    if {$net ne "NULL"} {
+      dict set protected_nets [$net getName] 1
+    }
+  }
+  set report $run_dir/${prefix}_ratios.rpt
+  utl::redirectStringBegin
+  check_antennas -verbose -report_file $report
+  utl::redirectStringEnd
+  set file [open $report]
+  set gates [dict create]
+  set net_name ""
+  set pin ""
+  set metal 0
+  while {[gets $file line] >= 0} {
+    set line [string trim $line]
+    if {[string match "Net: *" $line]} {
+      set net_name [string range $line 5 end]
+    } elseif {[regexp {^Pin:\s+(\S+)} $line all name]} {
+      set pin $name
+    } elseif {[string match "Layer: *" $line]} {
+      set metal [regexp {^Layer: Metal[1-5]$} $line]
+    } elseif {$metal && [regexp {^Cumulative area ratio:\s+(\S+)$} $line all ratio]} {
+      set metal 0
+      if {$ratio > $limit && ![dict exists $protected_nets $net_name]} {
+        dict set gates $pin $net_name
+      }
+    }
+  }
+  close $file
+  set diodes 0
+  set count 0
+  set cells {}
+  dict for {pin net_name} $gates {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
+      utl::error FLW 107 "$prefix: no pin $pin on net $net_name, as check_antennas reported"
+    }
+    if {[llength $cells] == 0} {
+      global_route -start_incremental
+    }
+    set name ${prefix}_far_[incr count]
+    lassign [$iterm getAvgXY] found x y
+    lassign [protect_gate $name $net $iterm $x $y 60.0] placed room
+    incr diodes $placed
+    foreach cell [list ${name}_diode ${name}_room ${name}_gate_diode] {
+      if {[set inst [$block findInst $cell]] ne "NULL"} {
+        lappend cells $inst
+      }
+    }
+  }
+  set buffers {}
+  set ::far_gate_cells [dict create]
+  foreach cell $cells {
+    dict set ::far_gate_cells [$cell getName] 1
+    if {[[$cell getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend buffers $cell
+    }
+  }
+  if {[llength $cells] > 0} {
+    legalize_changed {{inst} {expr {![dict exists $::far_gate_cells [$inst getName]]}}}
+    unroute_nets $cells {SIGNAL}
+    global_route -end_incremental
+  }
+  puts "$prefix: [dict size $gates] gates over a ratio of $limit without their driver, $diodes diodes and [llength $buffers] buffers placed"
+  return [list $diodes $buffers]
 }
 
 # GLOBAL ROUTE
 # Congestion is allowed in the first route so that the map is written and read, and the stage fails on
 # overflow at its end. Setup and hold are then repaired once more on global-route parasitics, with slew and
 # capacitance where repair_design is set, and the nets of cells that moved are routed again.
-proc global_route_and_repair {route_options repair_design} {
+proc global_route_and_repair {route_options repair_design hold_margin} {
   global run_dir
   utl::teeStringBegin
   global_route -congestion_report_file $run_dir/5_1_congestion.rpt -allow_congestion -verbose {*}$route_options
@@ -377,7 +466,7 @@ proc global_route_and_repair {route_options repair_design} {
     repair_design
   }
   repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 0.04
+  repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   utl::teeStringBegin
   global_route -end_incremental -congestion_report_file $run_dir/5_1_congestion_repair.rpt

@@ -32,10 +32,26 @@ set unconstrained_file [open $report_dir/unconstrained.rpt w]
 puts -nonewline $unconstrained_file $unconstrained_report
 close $unconstrained_file
 
+# PATHS ACROSS THE BOUNDARY
+# Paths that start and end inside one partition belong to the partition's own closure, so the worst slack of
+# the others is given apart for the top's closure to judge.
+set crossing_setup_wns $setup_wns
+set crossing_hold_wns $hold_wns
+set partitions [get_cells -quiet u_part*]
+if {[llength $partitions] > 0} {
+  foreach partition $partitions {
+    set inside [get_cells [get_full_name $partition]/*]
+    set_false_path -from $inside -to $inside
+  }
+  set crossing_setup_wns [worst_slack -max]
+  set crossing_hold_wns [worst_slack -min]
+}
+
 # RESULT
 set result [dict create mode $mode corner $corner parasitics $parasitics \
   unannotated [llength $unannotated] unconstrained $unconstrained \
-  setup_wns $setup_wns setup_tns $setup_tns hold_wns $hold_wns hold_tns $hold_tns worst_paths $worst_paths]
+  setup_wns $setup_wns setup_tns $setup_tns hold_wns $hold_wns hold_tns $hold_tns worst_paths $worst_paths \
+  crossing_setup_wns $crossing_setup_wns crossing_hold_wns $crossing_hold_wns]
 puts "flat: $result"
 set result_file [open $report_dir/result.txt w]
 puts $result_file $result

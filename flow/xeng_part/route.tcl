@@ -12,7 +12,10 @@ if {$step eq "global"} {
   detailed_placement
   check_placement -verbose
 
-  global_route_and_repair {} 0
+  # GLOBAL ROUTE
+  # Hold is repaired with 70 ps to spare. Flat timing across both levels reads the partition's scan hops 10 to
+  # 15 ps below the partition's own sign-off, and extraction takes about 12 ps more.
+  global_route_and_repair {} 0 0.07
 } else {
   route_detail 5_2_route {} {}
   write_db $run_dir/5_2_route.odb

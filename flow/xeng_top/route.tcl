@@ -89,7 +89,7 @@ if {$step eq "global"} {
   # The extra iterations against overflow are held to ten, since the router otherwise restarts them for over
   # half an hour. Slew and capacitance are repaired too, since the tree builder's clones of clock gates hang at
   # the end of their test-enable wires.
-  global_route_and_repair {-congestion_iterations 10} 1
+  global_route_and_repair {-congestion_iterations 10} 1 0.04
 } else {
   # DETAILED ROUTE
   # The route is held to 20 iterations (0 to 19), so that a route that does not converge ends and its markers

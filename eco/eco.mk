@@ -10,7 +10,7 @@ KIT_THREADS_xeng_part ?= 4
 KIT_THREADS_xeng_top ?= 8
 KIT_VIEWS_SOURCES := $(wildcard $(XENG_ROOT)/eco/derive_views.py $(XENG_ROOT)/eco/views.mk)
 KIT_SCRIPTS := $(addprefix $(XENG_ROOT)/eco/,eco.mk kit_load.tcl kit_eco.tcl round_verdict.tcl) \
-  $(addprefix $(XENG_ROOT)/flow/,common.tcl route_steps.tcl extracted_slew.tcl) \
+  $(addprefix $(XENG_ROOT)/flow/,common.tcl route_steps.tcl extracted_slew.tcl open_nets.tcl) \
   $(XENG_ROOT)/checks/flat_timing/sessions.sh $(wildcard $(XENG_ROOT)/checks/flat_timing/*.tcl)
 
 # kit_stage: level, script, log name and any further environment

@@ -1,6 +1,7 @@
 source eco/kit_load.tcl
 source flow/route_steps.tcl
 source flow/extracted_slew.tcl
+source flow/open_nets.tcl
 
 # KIT UPDATE ECO ON THE SIGNED-OFF DATABASE
 # The first round starts from the signed-off database and each later one from the last one's result, since the
@@ -31,8 +32,9 @@ if {$::env(KIT_ECO) eq "extract"} {
     read_constraints
     source $view_dir/setRC.tcl
     read_corner_spefs $parasitics
+    set violators [expr {[limit_violators] + [llength [open_loads]]}]
     set out [open $parasitics.timing w]
-    puts $out [format "setup %.4f hold %.4f violators %d" [worst_slack -max] [worst_slack -min] [limit_violators]]
+    puts $out [format "setup %.4f hold %.4f violators %d" [worst_slack -max] [worst_slack -min] $violators]
     close $out
   }
   exit
@@ -88,6 +90,7 @@ if {[llength $listed] > 0} {
   set_dont_use $listed
 }
 puts "kit: timing before repair"
+set open_loads [open_loads]
 report_slack
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -146,9 +149,10 @@ dict for {master count} $added {
   puts [format "kit: %-22s %6d added" $master $count]
 }
 set rerouted [unroute_nets $changed {SIGNAL CLOCK}]
+separate_open_loads kit_${round}_open_load $open_loads
 global_route -end_incremental
-puts "kit: [llength $changed] cells swapped, new or resized, [llength $rerouted] nets to route again"
-if {[llength $changed] == 0} {
+puts "kit: [llength $changed] cells swapped, new or resized, [llength $rerouted] nets and [llength $open_loads] open loads to route again"
+if {[llength $changed] == 0 && [llength $open_loads] == 0} {
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   write_db $run_dir/kit_eco_$round.odb

@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/route_steps.tcl
 source flow/extracted_slew.tcl
+source flow/open_nets.tcl
 
 # ECO ON THE ROUTED DATABASE
 # The last hold and slew misses are repaired on OpenRCX parasitics of the routed top. Cells already in place
@@ -27,6 +28,7 @@ source $platform_dir/setRC.tcl
 set_flow_dont_use
 report_slack
 report_check_types -max_slew -max_capacitance -violators
+set open_loads [open_loads]
 
 # ROUTING LAYERS
 set_routing_rules
@@ -57,8 +59,9 @@ set changed [legalize_changed {{inst} {
   expr {[dict exists $::placed [$inst getName]] && [dict get $::placed [$inst getName]] eq [[$inst getMaster] getName]}
 }}]
 set rerouted [unroute_nets $changed SIGNAL]
+separate_open_loads eco_open_load $open_loads
 global_route -end_incremental
-puts "eco: [llength $changed] cells new or resized, [llength $rerouted] nets to route again"
+puts "eco: [llength $changed] cells new or resized, [llength $rerouted] nets and [llength $open_loads] open loads to route again"
 
 # ROUTING
 route_detail 5_3_eco {-droute_end_iter 19} {-droute_end_iter 3}

@@ -4,7 +4,8 @@ Hokiva-XENG design review
 Rows 1 to 13 are the findings of the design review of the plan, made before any design work from the statement
 of work and the plan alone. Rows 14 to 16 come from a second review of the fixed plan, row 17 from the top's
 first floorplans, rows 18 to 23 from a read of the signed-off layouts and their reports, rows 24 and 25 from the
-release run, row 26 from the release 1.0 run, and rows 27 to 31 from the work on release 1.1. The fixes of rows 1
+release run, row 26 from the release 1.0 run, rows 27 to 31 from the work on release 1.1, and rows 32 to 34 from
+its first and second candidate builds. The fixes of rows 1
 to 16 are in the Hokiva-XENG plan or the Hokiva-XENG interface.
 
 The last column names the test, check or run record that covers each fix. Where a check was never run, the row
@@ -259,10 +260,12 @@ says so.
        and gates on partition nets whose net is already at the fanout limit of 8 get a buffer before their diode.
        Antennas are repaired with a 30% ratio margin at global and detailed routing and in the kit-update ECO.
        The gate list and the separate stage are removed.
-     - the stricter antenna check, `make antenna-part`, `make antenna-top` and their `kit-` twins, in the release
-       1.1 candidate run: the partition 0 markers, frozen and after its ECO; the frozen top one gate at 202.0,
+     - the stricter antenna check, `make antenna-part`, `make antenna-top` and their `kit-` twins. In the first
+       candidate run the partition had 0 markers, frozen and after its ECO, and the frozen top one gate at 202.0,
        u_spine/selected[265] D, 257 um of Metal4 from its driver, where OpenROAD counts the driver's diffusion
-       and the deck does not; open
+       and the deck does not. With a diode beside every gate whose cumulative ratio exceeds 150 (protect_far_gates,
+       flow/route_steps.tcl), the second candidate build had 0 markers at both levels, frozen and after the ECO
+       (run record Release 1.1, second candidate build)
    * - 28
      - Flat timing after the kit-update ECO read +0.001 ns where sign-off, with the partitions' Liberty views,
        read +0.027 ns. The worst flat path runs from u_part0/u_dump_queue.dump_data[98], a partition register,
@@ -276,9 +279,12 @@ says so.
        (eco/round_verdict.tcl) also times the top flat with the partitions' netlists and SPEFs, and the repair
        takes a setup margin that covers the targets plus the difference between its own timing and flat timing.
        Round 1 repairs with a setup margin of 0.1 ns and may buffer.
-     - `make kit-flat-timing-part` and `make kit-flat-timing` in the release 1.1 candidate run: the partition
-       after its ECO +0.028 / +0.037 ns, under the 0.05 ns aim; at the top the verdict counted paths inside the
-       partitions, which the top cannot mend (run record Release 1.1 run); open
+     - `make kit-flat-timing-part` and `make kit-flat-timing`. In the first candidate run the partition after its
+       ECO read +0.028 / +0.037 ns, under the 0.05 ns aim, and the top's verdict counted paths inside the
+       partitions, which the top cannot mend. Every round may now buffer, the final stage takes the round that
+       scored best, and the top's verdict judges the paths that cross the boundary. In the second candidate
+       build both ECOs ended after one round, the partition at +0.052 / +0.056 ns and flat timing across both
+       levels at +0.052 / +0.036 ns in the top's verdict
    * - 29
      - The top's clock tree was timed in its repair after the tree (flow/cts_repair.tcl) with Metal4's wire
        model while it was built with Metal5's. The tree stage read -0.56 ns setup after repair, which global
@@ -287,9 +293,10 @@ says so.
      - One clock wire model for each level, from the layers that its clock nets are routed on (clock_layers in
        the level's settings: Metal4 and Metal5 in the partition, Metal5 and Metal4 at the top), set at the tree,
        its repair and routing.
-     - the top's tree stage in the release 1.1 candidate run: -0.24 ns after repair against +0.01 ns at global
-       route (release 1.0: -0.56 and +0.03 ns). The remaining gap is a data path, the dump_ready input's long
-       wire, which only global route's repair_design mends; open.
+     - the top's tree stage: in the first candidate run -0.24 ns after repair against +0.01 ns at global route
+       (release 1.0: -0.56 and +0.03 ns), on the dump_ready input's long wire, which only global route's
+       repair_design mended. With repair_design in the repair after the tree, the second candidate build read
+       -0.03 ns against -0.01 ns
    * - 30
      - Top clock nets ran on Metal3 and Metal4 outside their Metal5 to TopMetal1 range (clknet_0_clk, 1,627 um).
        The partitions' abstracts block TopMetal1 over the whole stack and the strips hold the grid's TopMetal1
@@ -298,9 +305,9 @@ says so.
      - medium
      - The top's clock range is Metal4 to TopMetal1, timed with the wire models of Metal5 and Metal4. `make
        clock-layers-top` reports the clock wire on each layer and every clock net that leaves the range.
-     - `make clock-layers-top` in the release 1.1 candidate run: TopMetal1 864 um of clock wire, Metal4 39,157
-       um; 28 nets that drive no register keep 20 to 56 um on Metal2 and Metal3 at their pins (release 1.0: 155
-       nets over 20 um below Metal5, up to 1,474 um)
+     - `make clock-layers-top` in the first candidate run: TopMetal1 864 um of clock wire, Metal4 39,157 um; 28
+       nets that drive no register keep 20 to 56 um on Metal2 and Metal3 at their pins (release 1.0: 155 nets over
+       20 um below Metal5, up to 1,474 um). Second candidate build: 21 nets with 20 to 54 um; open
    * - 31
      - Script code was repeated across flow/, eco/ and checks/ (the kit-update ECO's constraint reading, library
        loop, SPEF divider rewrite and net renaming, the global route steps of both levels, the result loops of
@@ -310,3 +317,33 @@ says so.
        and the history is in runs/.
      - the `duplicates` tool over flow/, eco/ and checks/: the pairs left and their reasons are in run record
        Release 1.1 run
+   * - 32
+     - Flat hold at fast across both levels read +0.012 ns on scan_in[4] into u_part0/g_lane[2].u_lane.weighted_imag[6]
+       SCD, where the top, timing the partition by its views, read +0.0655 ns. write_timing_model sets the
+       constraints' derates aside, so every setup and hold constraint at the partition's inputs read 5% of the
+       internal clock latency and data delay short (scan_in[0] hold at fast 0.889 against 0.950 ns). The top's
+       derate still applies to the views' clock-to-output arcs, so only the input checks were wrong.
+     - high
+     - flow/view_checks.tcl measures each input constraint again with the derates, from the model's own terms,
+       and writes it over the model's value. Without the derates the measurement must reproduce the model within
+       2 ps, or the step stops. The top's floorplan hashes the views.
+     - the views of the second candidate build (within 0.00001 ns without derates at every corner, 466
+       constraints changed in each view), and flat timing across both levels in that build: hold at fast +0.039 ns
+   * - 33
+     - Flat timing read the partition's scan hops 10 to 15 ps under the partition's own sign-off (beat_data[71] to
+       u_window.base[0] SCD: +0.017 ns across both levels against +0.028 ns), so the partition's 40 ps hold
+       margin at global route left flat hold under the 0.035 ns aim.
+     - medium
+     - The partition repairs hold at global route with 70 ps to spare, and its kit-update ECO aims at 50 ps.
+     - sign-off of the second candidate build: the partition's worst internal hold path +0.050 ns, after its ECO
+       +0.056 ns
+   * - 34
+     - The top's sign-off failed its parasitics group on sram_tie_net_184: the router joined the wire to an SRAM
+       input to the middle of another Metal2 segment of the net, and OpenRCX left the input on a node of its own.
+       LVS passed. Routing the net again, also with its tie cell moved, gave the same route.
+     - high
+     - flow/open_nets.tcl gives every load that the timer lists under a partly annotated driver a net of its own
+       (a new tie cell, or a buffer), in the top's ECO and in each kit-update round, whose verdict counts such
+       loads as violations.
+     - a trial on the second candidate build's routed top: no partly annotated net after an incremental route
+       with 0 violations. No full run yet (signoff/pending, open-net)

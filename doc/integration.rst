@@ -180,7 +180,9 @@ timing views of both levels, and replaces each level's folder whole.
      - xeng_top_slow.lib, xeng_top_typ.lib, xeng_top_fast.lib
      - Chip timing at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C (the SRAMs' fast view is at -55 C). Each
        corner is written in a session of its own, since with several loaded the fast view takes the slow
-       corner's clock-to-output. The constraints' driving cell is left out, so the chip's driver counts once
+       corner's clock-to-output. The constraints' driving cell is left out, so the chip's driver counts once.
+       The setup and hold constraints at the inputs include the block's 5% derates, and the clock-to-output
+       arcs take the chip's derate as any cell does
    * - Netlist
      - xeng_top.v
      - Gate-level simulation and flat timing. It instantiates xeng_part four times and the seven SRAMs, and has no
@@ -196,11 +198,11 @@ timing views of both levels, and replaces each level's folder whole.
        for each clock, for timing the block on its netlist and SPEF
 
 The partition's folder holds the same set for xeng_part. Its GDS is already inside the top's, and its netlist,
-SPEF and Liberty are needed only where the chip times or simulates the block from the top's netlist. The
-frozen Liberty views are timed on the nominal extraction at every corner, while sign-off and the SPEF views scale
-capacitance by 1.12 at slow and 0.88 at fast, so the partition's slow view is slightly optimistic. Flat timing
-over both levels, which reads the netlists and parasitics, covers this. The kit update's Liberty views are timed
-on the scaled copies.
+SPEF and Liberty are needed only where the chip times or simulates the block from the top's netlist. Every
+Liberty view is timed on the extraction scaled as sign-off scales it at that corner (capacitance times 1.12 at
+slow and 0.88 at fast). write_timing_model leaves the constraints' derates out, so each setup and hold
+constraint at the inputs is measured again with them and written over the model's value (flow/view_checks.tcl).
+Without that step the top read hold into the partition some 50 ps better than flat timing over both levels.
 
 Views of the kit update
 -----------------------

@@ -1,6 +1,9 @@
 Release 1.1 run
 ===============
 
+This is the record of the first candidate run. Its misses were fixed at their causes and a second candidate
+build followed (run record Release 1.1, second candidate build).
+
 `make signoff SIGNOFF_FLAGS=--release` was started once on a fresh clone of commit `c1f0913`, the release 1.1
 flow, placed where sign-off finds the locked limits' source, with an empty build folder (linked to a new folder
 under /var/cache), an empty HOME and eight flow threads, at 09:24:17. It is a candidate run, not the release:

@@ -6,19 +6,19 @@ xeng_part,bench_length1_blockset_cycles,1728
 xeng_part,bench_load_end_ns,191207
 xeng_part,bench_load_start_ns,34350.6
 xeng_part,bench_vector_cycles,24
-xeng_part,cell_area_um2,583819
+xeng_part,cell_area_um2,588147
 xeng_part,core_area_um2,1.84207e+06
 xeng_part,die_area_um2,1.92526e+06
-xeng_part,excepted_endpoints,164
+xeng_part,excepted_endpoints,176
 xeng_part,exceptions,4
-xeng_part,hold_slack_ns,0.027854
+xeng_part,hold_slack_ns,0.026665
 xeng_part,max_delays_ns,8
 xeng_part,period_ns,8.51
-xeng_part,power_mw,53.3925
-xeng_part,setup_slack_ns,0.204725
+xeng_part,power_mw,53.4224
+xeng_part,setup_slack_ns,0.166431
 xeng_part,synth_cells,32700
-xeng_part,timed_endpoints,16721
-xeng_part,wire_length_um,1.57483e+06
+xeng_part,timed_endpoints,16727
+xeng_part,wire_length_um,1.57777e+06
 xeng_part_kit_update,bench_idle_end_ns,280213
 xeng_part_kit_update,bench_idle_start_ns,246173
 xeng_part_kit_update,bench_lanes,6
@@ -26,19 +26,19 @@ xeng_part_kit_update,bench_length1_blockset_cycles,1728
 xeng_part_kit_update,bench_load_end_ns,191207
 xeng_part_kit_update,bench_load_start_ns,34350.6
 xeng_part_kit_update,bench_vector_cycles,24
-xeng_part_kit_update,cell_area_um2,594198
+xeng_part_kit_update,cell_area_um2,598489
 xeng_part_kit_update,core_area_um2,1.84207e+06
 xeng_part_kit_update,die_area_um2,1.92526e+06
-xeng_part_kit_update,excepted_endpoints,164
+xeng_part_kit_update,excepted_endpoints,176
 xeng_part_kit_update,exceptions,4
-xeng_part_kit_update,hold_slack_ns,0.037323
+xeng_part_kit_update,hold_slack_ns,0.05614
 xeng_part_kit_update,max_delays_ns,8
 xeng_part_kit_update,period_ns,8.51
-xeng_part_kit_update,power_mw,54.6331
-xeng_part_kit_update,setup_slack_ns,0.028089
+xeng_part_kit_update,power_mw,54.6571
+xeng_part_kit_update,setup_slack_ns,0.051566
 xeng_part_kit_update,synth_cells,32700
-xeng_part_kit_update,timed_endpoints,16721
-xeng_part_kit_update,wire_length_um,1.58059e+06
+xeng_part_kit_update,timed_endpoints,16727
+xeng_part_kit_update,wire_length_um,1.58352e+06
 xeng_top,bench_idle_end_ns,280213
 xeng_top,bench_idle_start_ns,246173
 xeng_top,bench_lanes,6
@@ -46,20 +46,20 @@ xeng_top,bench_length1_blockset_cycles,1728
 xeng_top,bench_load_end_ns,191207
 xeng_top,bench_load_start_ns,34350.6
 xeng_top,bench_vector_cycles,24
-xeng_top,cell_area_um2,429227
+xeng_top,cell_area_um2,435129
 xeng_top,core_area_um2,1.17647e+07
 xeng_top,die_area_um2,1.19197e+07
-xeng_top,excepted_endpoints,854
+xeng_top,excepted_endpoints,866
 xeng_top,exceptions,9
-xeng_top,hold_slack_ns,0.041786
+xeng_top,hold_slack_ns,0.044548
 xeng_top,lane_cycles_per_vector,144
 xeng_top,max_delays_ns,8
 xeng_top,period_ns,8.51
-xeng_top,power_mw,257.006
-xeng_top,setup_slack_ns,0.036119
+xeng_top,power_mw,255.821
+xeng_top,setup_slack_ns,0.073473
 xeng_top,synth_cells,13871
-xeng_top,timed_endpoints,14750
-xeng_top,wire_length_um,2.26665e+06
+xeng_top,timed_endpoints,14756
+xeng_top,wire_length_um,2.24982e+06
 xeng_top_kit_update,bench_idle_end_ns,280213
 xeng_top_kit_update,bench_idle_start_ns,246173
 xeng_top_kit_update,bench_lanes,6
@@ -67,17 +67,17 @@ xeng_top_kit_update,bench_length1_blockset_cycles,1728
 xeng_top_kit_update,bench_load_end_ns,191207
 xeng_top_kit_update,bench_load_start_ns,34350.6
 xeng_top_kit_update,bench_vector_cycles,24
-xeng_top_kit_update,cell_area_um2,436465
+xeng_top_kit_update,cell_area_um2,439943
 xeng_top_kit_update,core_area_um2,1.17647e+07
 xeng_top_kit_update,die_area_um2,1.19197e+07
-xeng_top_kit_update,excepted_endpoints,854
+xeng_top_kit_update,excepted_endpoints,866
 xeng_top_kit_update,exceptions,9
-xeng_top_kit_update,hold_slack_ns,0.061145
+xeng_top_kit_update,hold_slack_ns,0.035795
 xeng_top_kit_update,lane_cycles_per_vector,144
 xeng_top_kit_update,max_delays_ns,8
 xeng_top_kit_update,period_ns,8.51
-xeng_top_kit_update,power_mw,262.946
-xeng_top_kit_update,setup_slack_ns,0.211324
+xeng_top_kit_update,power_mw,261.699
+xeng_top_kit_update,setup_slack_ns,0.142101
 xeng_top_kit_update,synth_cells,13871
-xeng_top_kit_update,timed_endpoints,14750
-xeng_top_kit_update,wire_length_um,2.27374e+06
+xeng_top_kit_update,timed_endpoints,14756
+xeng_top_kit_update,wire_length_um,2.25423e+06

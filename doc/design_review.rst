@@ -345,5 +345,6 @@ says so.
      - flow/open_nets.tcl gives every load that the timer lists under a partly annotated driver a net of its own
        (a new tie cell, or a buffer), in the top's ECO and in each kit-update round, whose verdict counts such
        loads as violations.
-     - a trial on the second candidate build's routed top: no partly annotated net after an incremental route
-       with 0 violations. No full run yet (signoff/pending, open-net)
+     - the second candidate build, run again from the top's ECO to its GDS: one open load moved, sign-off's
+       parasitics, routing, slack, electrical and antenna groups passed. The kit-update ECO with it has not been run (signoff/pending,
+       open-net)

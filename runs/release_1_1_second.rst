@@ -8,7 +8,8 @@ tree stage 0.25 ns under global route at the top. Commit `9cbe0ee` changed the f
 source, with an empty build folder and HOME and eight flow threads, from 14:39. Sign-off's record group still
 compared with the rows of the first candidate, so this build is a candidate as well. Its rows were recorded by
 `signoff run ... --record` into runs/signoff.csv, one configuration at a time, while the build went on. The
-top's sign-off then found one open net, which commit `ff31faf` mends; that commit has not had a full run.
+top's sign-off then found one open net, which commit `ff31faf` mends. That commit has been run on this build
+from the top's ECO to its GDS, not through the kit-update ECO.
 
 Causes and fixes
 ----------------
@@ -89,8 +90,12 @@ timing and clock-tree checks failed on it as an unannotated net. LVS passed, so 
 is in the extracted network. We routed the net again in a trial, then again with its tie cell moved two sites:
 both gave the same route and the same open. Commit `ff31faf` gives every load that report_parasitic_annotation
 lists under a partly annotated driver a net of its own (a new tie cell, or a buffer for any other driver), in
-the top's ECO and in each kit-update round. On this build's routed top the trial left no partly annotated net,
-after an incremental route with 0 violations. A partition has no such step, since its ECO reads no extraction.
+the top's ECO and in each kit-update round. On this build's routed top a trial left no partly annotated net,
+after an incremental route with 0 violations. `make final-top gds-top` of `ff31faf` on this build then ran the
+top's ECO again (156 cells new or resized, one open load moved to a tie cell of its own), and `signoff run
+signoff/xeng_top.toml --only parasitics,routing` on its result passed both groups, with 2.2499e6 um of wire
+against 2.2498e6 um in the recorded row. `--only slack,electrical,antenna` passed too, at +0.0735 / +0.0445 ns
+(recorded: +0.0735 / +0.0445 ns). A partition has no such step, since its ECO reads no extraction.
 
 The run
 -------
@@ -213,5 +218,6 @@ What failed or was not checked
 
 - Sign-off's record group, at every configuration, on the first candidate's rows, and the top's levels group.
 - The top's parasitics group, flat timing and clock-tree checks, on the open net that `ff31faf` mends. That
-  commit has had the trial above on this build's routed top, not a full run.
+  commit has been run from the top's ECO to its GDS, where parasitics, routing, slack, electrical and antenna
+  passed; the kit-update ECO with it, the other groups and the own checks have not been run.
 - 21 top clock nets below their range at their pins.

@@ -29,8 +29,8 @@ layers that they take (doc/design_review.rst, rows 27 to 34). Two candidate buil
 second, of commit `9cbe0ee`, met the antenna, margin and tree-stage aims, and its rows are in runs/signoff.csv.
 Its top failed sign-off's parasitics group on one net that extraction reads as open, frozen and after the ECO,
 and its flat timing and clock-tree checks with it. Commit `ff31faf` mends such nets in the top's ECO and in the
-kit-update ECO, and has had one trial on that build. Release 1.1 is due from one uninterrupted run of this
-commit.
+kit-update ECO. Run on that build from the top's ECO to its GDS, it passed sign-off's parasitics, routing,
+slack, electrical and antenna groups. Release 1.1 is due from one uninterrupted run of this commit.
 
 signoff/pending holds a row for each open item, with its figure and cause. Every run is listed in runs/runs.rst,
 and runs/history.rst tells the project's history up to release 1.0.

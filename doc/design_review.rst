@@ -1,12 +1,12 @@
 Hokiva-XENG design review
 =========================
 
-Rows 1 to 13 are the findings of the design review of the plan, made before any design work from the statement
-of work and the plan alone. Rows 14 to 16 come from a second review of the fixed plan, row 17 from the top's
-first floorplans, rows 18 to 23 from a read of the signed-off layouts and their reports, rows 24 and 25 from the
-release run, row 26 from the release 1.0 run, rows 27 to 31 from the work on release 1.1, and rows 32 to 34 from
-its first and second candidate builds. The fixes of rows 1
-to 16 are in the Hokiva-XENG plan or the Hokiva-XENG interface.
+Rows 1 to 13 are the findings of the design review of the plan, made before any design work from the statement of
+work and the plan alone. Rows 14 to 16 come from a second review of the fixed plan, row 17 from the top's first
+floorplans, rows 18 to 23 from a read of the signed-off layouts and their reports, rows 24 and 25 from the release
+run, row 26 from the release 1.0 run, rows 27 to 31 from the work on release 1.1, and rows 32 to 34 from its first
+and second candidate builds. Each row of 27 to 34 names the release 1.1 run where it covers the fix. The fixes of
+rows 1 to 16 are in the Hokiva-XENG plan or the Hokiva-XENG interface.
 
 The last column names the test, check or run record that covers each fix. Where a check was never run, the row
 says so.
@@ -265,7 +265,8 @@ says so.
        u_spine/selected[265] D, 257 um of Metal4 from its driver, where OpenROAD counts the driver's diffusion
        and the deck does not. With a diode beside every gate whose cumulative ratio exceeds 150 (protect_far_gates,
        flow/route_steps.tcl), the second candidate build had 0 markers at both levels, frozen and after the ECO
-       (run record Release 1.1, second candidate build)
+       (run record Release 1.1, second candidate build), and so had the release 1.1 run (run record Release 1.1,
+       release run)
    * - 28
      - Flat timing after the kit-update ECO read +0.001 ns where sign-off, with the partitions' Liberty views,
        read +0.027 ns. The worst flat path runs from u_part0/u_dump_queue.dump_data[98], a partition register,
@@ -284,7 +285,8 @@ says so.
        partitions, which the top cannot mend. Every round may now buffer, the final stage takes the round that
        scored best, and the top's verdict judges the paths that cross the boundary. In the second candidate
        build both ECOs ended after one round, the partition at +0.052 / +0.056 ns and flat timing across both
-       levels at +0.052 / +0.036 ns in the top's verdict
+       levels at +0.052 / +0.036 ns in the top's verdict. The release 1.1 run gave the same figures, with flat
+       shift setup +2.258 ns after the ECO
    * - 29
      - The top's clock tree was timed in its repair after the tree (flow/cts_repair.tcl) with Metal4's wire
        model while it was built with Metal5's. The tree stage read -0.56 ns setup after repair, which global
@@ -295,8 +297,8 @@ says so.
        its repair and routing.
      - the top's tree stage: in the first candidate run -0.24 ns after repair against +0.01 ns at global route
        (release 1.0: -0.56 and +0.03 ns), on the dump_ready input's long wire, which only global route's
-       repair_design mended. With repair_design in the repair after the tree, the second candidate build read
-       -0.03 ns against -0.01 ns
+       repair_design mended. With repair_design in the repair after the tree, the second candidate build and the
+       release 1.1 run read -0.03 ns against -0.01 ns
    * - 30
      - Top clock nets ran on Metal3 and Metal4 outside their Metal5 to TopMetal1 range (clknet_0_clk, 1,627 um).
        The partitions' abstracts block TopMetal1 over the whole stack and the strips hold the grid's TopMetal1
@@ -307,7 +309,8 @@ says so.
        clock-layers-top` reports the clock wire on each layer and every clock net that leaves the range.
      - `make clock-layers-top` in the first candidate run: TopMetal1 864 um of clock wire, Metal4 39,157 um; 28
        nets that drive no register keep 20 to 56 um on Metal2 and Metal3 at their pins (release 1.0: 155 nets over
-       20 um below Metal5, up to 1,474 um). Second candidate build: 21 nets with 20 to 54 um; open
+       20 um below Metal5, up to 1,474 um). Second candidate build and release 1.1 run: 21 nets with 20 to 54 um; open
+       (signoff/pending, clock-layers)
    * - 31
      - Script code was repeated across flow/, eco/ and checks/ (the kit-update ECO's constraint reading, library
        loop, SPEF divider rewrite and net renaming, the global route steps of both levels, the result loops of
@@ -315,8 +318,8 @@ says so.
      - medium
      - Shared procedures in flow/common.tcl and flow/route_steps.tcl. Comments say what the code does and why,
        and the history is in runs/.
-     - the `duplicates` tool over flow/, eco/ and checks/: the pairs left and their reasons are in run record
-       Release 1.1 run
+     - the `duplicates` tool over flow/, eco/ and checks/: the pairs left and their reasons are in run records
+       Release 1.1 run and Release 1.1, release run
    * - 32
      - Flat hold at fast across both levels read +0.012 ns on scan_in[4] into u_part0/g_lane[2].u_lane.weighted_imag[6]
        SCD, where the top, timing the partition by its views, read +0.0655 ns. write_timing_model sets the
@@ -328,15 +331,15 @@ says so.
        and writes it over the model's value. Without the derates the measurement must reproduce the model within
        2 ps, or the step stops. The top's floorplan hashes the views.
      - the views of the second candidate build (within 0.00001 ns without derates at every corner, 466
-       constraints changed in each view), and flat timing across both levels in that build: hold at fast +0.039 ns
+       constraints changed in each view), and flat timing across both levels in that build and in the release 1.1 run: hold at fast +0.039 ns
    * - 33
      - Flat timing read the partition's scan hops 10 to 15 ps under the partition's own sign-off (beat_data[71] to
        u_window.base[0] SCD: +0.017 ns across both levels against +0.028 ns), so the partition's 40 ps hold
        margin at global route left flat hold under the 0.035 ns aim.
      - medium
      - The partition repairs hold at global route with 70 ps to spare, and its kit-update ECO aims at 50 ps.
-     - sign-off of the second candidate build: the partition's worst internal hold path +0.050 ns, after its ECO
-       +0.056 ns
+     - sign-off of the second candidate build and of the release 1.1 run: the partition's worst internal hold
+       path +0.050 ns, after its ECO +0.056 ns
    * - 34
      - The top's sign-off failed its parasitics group on sram_tie_net_184: the router joined the wire to an SRAM
        input to the middle of another Metal2 segment of the net, and OpenRCX left the input on a node of its own.
@@ -346,5 +349,6 @@ says so.
        (a new tie cell, or a buffer), in the top's ECO and in each kit-update round, whose verdict counts such
        loads as violations.
      - the second candidate build, run again from the top's ECO to its GDS: one open load moved, sign-off's
-       parasitics, routing, slack, electrical and antenna groups passed. The kit-update ECO with it has not been run (signoff/pending,
-       open-net)
+       parasitics, routing, slack, electrical and antenna groups passed. In the release 1.1 run the top's ECO
+       moved the same load, neither kit-update ECO found one, and the parasitics group passed at the top, frozen
+       and after the ECO. A partition's ECO has no such step

@@ -2,17 +2,16 @@ Hokiva-XENG integration notes
 =============================
 
 `xeng_top` is the X-engine correlator core, one hard block of 4,367.10 x 2,729.44 um on IHP SG13G2 at 117.5 MHz.
-These notes are for release 1.0, commit `7b2f8f9`, signed off at both levels, frozen and after the kit-update
-ECO. The block holds seven SRAM macros and four copies of the partition `xeng_part`, which hold three more each,
-19 in all. The chip gives it two clocks, two active-low resets, a sample source and a dump sink on clk, an APB3
-master on pclk, tester access to 20 scan chains and one 1.2 V supply. The port behaviour is that of the
-Hokiva-XENG interface, and these notes add what placing the block needs. Its sign-off reads setup +0.108 ns and
-hold +0.045 ns, and its clock-tree check an insertion of 3.701 ns with 0.587 ns of skew on clk.
+These notes are for release 1.1, commit `4c7a3da`, signed off at both levels, frozen and after the kit-update
+ECO (run record Release 1.1, release run). The block holds seven SRAM macros and four copies of the partition
+`xeng_part`, which hold three more each, 19 in all. The chip gives it two clocks, two active-low resets, a sample
+source and a dump sink on clk, an APB3 master on pclk, tester access to 20 scan chains and one 1.2 V supply. The
+port behaviour is that of the Hokiva-XENG interface, and these notes add what placing the block needs. Its
+sign-off reads setup +0.073 ns and hold +0.045 ns, and its clock-tree check an insertion of 3.739 ns with 0.595
+ns of skew on clk.
 
-The figures below come from the release run (commit `8413ced`), whose layouts release 1.0 keeps but for an
-antenna buffer and three diodes at the top, unless another run is named. Both runs and the closure rerun before
-them kept the outline, pins, ports, clocks and scan chains. Release 1.1, whose flow has had one candidate run
-(see Releases), keeps them too.
+The figures below come from the release 1.1 run unless another run is named. Release 1.1 keeps the outline,
+pins, ports, clocks, scan chains and macros of release 1.0 (see Releases).
 
 The abstract obstructs every layer from Metal1 to TopMetal2 over the whole outline, so chip wires go round the
 block. Its signal pins are on three edges:
@@ -25,9 +24,9 @@ dump_*                         east        Metal3   y 1,066.38 to 1,339.38
 apb_*, scan_*, clocks, resets  south       Metal2   x 162.24 to 839.04
 =============================  ==========  =======  =======================================
 
-We took the spans from the abstract LEF of the final top. The top's sign-off measured 257.3 mW at the typical
-corner on the sustained workload, 221.5 mW of it in the macros. With no samples and both clocks running the
-idle check gives 11.4 mW against 265.4 mW at full load.
+We took the spans from the abstract LEF of the final top. The top's sign-off measured 255.8 mW at the typical
+corner on the sustained workload, 221.4 mW of it in the macros. With no samples and both clocks running the
+idle check gives 11.5 mW against 263.7 mW at full load.
 
 Ports and budgets
 -----------------
@@ -89,14 +88,14 @@ databases by the clock-tree checks, with the same figures in func and shift mode
 ============================================  ==================  ========
 Figure                                        Slow                Fast
 ============================================  ==================  ========
-clk, latest register of either level          3.702 ns            1.710 ns
-clk, earliest register, early derate          2.817 ns            1.286 ns
-clk skew over both levels                     0.589 ns
-pclk, latest register                         0.722 ns            0.330 ns
-clk inside a partition from its pin, skew     2.737 ns, 0.183 ns  1.256 ns
+clk, latest register of either level          3.739 ns            1.767 ns
+clk, earliest register, early derate          2.844 ns            1.296 ns
+clk skew over both levels                     0.595 ns
+pclk, latest register                         0.812 ns            0.386 ns
+clk inside a partition from its pin, skew     2.743 ns, 0.256 ns  1.263 ns
 ============================================  ==================  ========
 
-The figures come from the reports of `make clock-tree` and `make clock-tree-part` in the release run.
+The figures come from the reports of `make clock-tree` and `make clock-tree-part` in the release 1.1 run.
 
 Since port budgets count from the mean register arrival, the chip's interface registers on clk should be clocked
 about as late as the block's own registers. The Liberty views carry the block's minimum and maximum clock-tree
@@ -135,8 +134,8 @@ straps (Hokiva-XENG plan, section Power grid). Chip straps on the same pitch and
 block's straps end to end. The plan's IR estimate takes each strap as fed from both ends.
 
 The specification's static IR limit is 2% per rail, shared as 0.5% inside the partition and 1.5% at the top.
-Sign-off measured 0.134% (1.61 mV) on VSS and 0.110% (1.31 mV) on VDD at the top and 0.111% (1.33 mV) on VSS
-and 0.085% on VDD in the partition. The drop of the chip's own grid up to
+Sign-off measured 0.122% (1.46 mV) on VDD and 0.120% (1.44 mV) on VSS at the top and 0.112% (1.34 mV) on VSS
+and 0.081% (0.97 mV) on VDD in the partition. The drop of the chip's own grid up to
 the block's pins adds to these figures.
 
 Scan
@@ -152,7 +151,7 @@ scan_in/out[3]             top       pclk   124
 scan_in/out[4+4p to 7+4p]  u_part p  clk    1,002, 1,002, 1,002, 1,000 in each
 =========================  ========  =====  =====================================
 
-The lengths are those of the scan-shift checks on the final layouts of the release run. Shift mode holds scan_en and
+The lengths are those of the scan-shift checks on the final layouts of the release 1.1 run. Shift mode holds scan_en and
 scan_mode at 1, with both clocks at 25 MHz, so a pattern takes 1,002 shift cycles, about 40 us. scan_mode also
 forces every clock gate on. In functional mode both controls must be held at 0. The constraints have two modes,
 func and shift, and no separate capture mode.
@@ -210,8 +209,8 @@ Views of the kit update
 A late kit update bans every delay cell (sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1, sg13g2_dlygate4sd3_1) and
 sg13g2_buf_1 and sg13g2_inv_1, and raises the capacitance of Metal1 to Metal5 by 12%, with TopMetal1 and
 TopMetal2 unchanged (Hokiva-XENG plan, section Kit update). The frozen views do not meet the update. Counted in
-their netlists, the partition holds 2,982 sg13g2_buf_1 and 2,521 sg13g2_inv_1 and the top's own logic 1,458 and
-994, with no delay cell at either level.
+their databases by the ECO, the partition holds 2,983 sg13g2_buf_1 and 2,521 sg13g2_inv_1 and the top's own logic
+1,437 and 996, with no delay cell at either level.
 
 We close the update by an ECO on each level's signed-off database, the partition first, and the top's ECO reads
 the partition's ECO views. Outline, pins and macros stay where they are, so the chip's floorplan, pin access and
@@ -230,10 +229,10 @@ The GDS and netlist change only where the ECO swapped cells or repaired timing, 
 pins. The chip's own logic must follow the same update.
 
 `make views-kit` writes them, and `make views` writes both sets. The ECO's figures are in the README and in the
-run records Kit-update ECO and Release 1.0 run; the partition's ECO gives SIGNOFF PASS with the release bars in
-the release 1.0 run, and so does the top's: setup +0.027 ns, hold +0.035 ns, 263.1 mW, IR drop 0.14%, clock
-insertion 3.862 ns with 0.653 ns of skew on clk. Flat timing across both levels after the ECO leaves +0.001 ns of
-setup at slow in func mode, so the kit-update views have almost no setup margin left on that path.
+run record Release 1.1, release run. The partition's ECO gives SIGNOFF PASS with the release bars, and so does
+the top's: setup +0.161 ns, hold +0.036 ns, 261.7 mW, IR drop 0.13%, clock insertion 3.920 ns with 0.673 ns of
+skew on clk. Flat timing across both levels after the ECO leaves +0.052 ns of setup at slow in func mode, on a
+path inside a partition, and +0.036 ns of hold at fast.
 
 Open items
 ----------
@@ -245,16 +244,19 @@ Of the README's open items, these matter to an integrator:
 - Nothing is open against sign-off at either level, frozen or after the kit-update ECO. The kit's antenna deck
   with a diode counted only where it joins the net below the gate's metal finds no marker on either level's
   GDS, frozen or after the ECO.
-- Flat fast-corner hold over both levels is +0.037 ns frozen, and the partition's sign-off hold +0.018 ns.
+- Flat fast-corner hold over both levels is +0.039 ns frozen and +0.036 ns after the kit-update ECO, and the
+  partition's sign-off hold +0.027 ns frozen (at scan_in[1], under its port budget).
+- 21 top clock nets keep 20 to 54 um of wire below their Metal4 to TopMetal1 range at their pins.
 - The kit's extra DRC rules were left out at both levels, as at a release of a block over 10,000 cells.
 - The hand-off Liberty views carry no pg_pin, and their area is the cells' and macros', not the outline's.
 
 Releases
 --------
 
-Release 1.1 will keep the outline, pins, ports, clocks, scan chains and macros of release 1.0, so the chip's
-floorplan, pin access and supply joins carry over. It changes cells and wires inside the block: each partition has
-a diode at every input port, antennas are repaired with a margin in both levels' routing and in the kit-update
-ECO, and clock wires are modelled on the layers that they take. Its power, IR drop, clock and timing figures
-therefore differ from release 1.0's (run record Release 1.1 run, a candidate run), and the views of both levels
-must come from the same release.
+Release 1.1 keeps the outline, pins, ports, clocks, scan chains and macros of release 1.0 (commit `7b2f8f9`), so
+the chip's floorplan, pin access and supply joins carry over. It changes cells and wires inside the block: each
+partition has a diode at every input port and beside gates far from their driver, antennas are repaired with a
+margin in both levels' routing and in the kit-update ECO, clock wires are modelled on the layers that they take,
+and the partition's Liberty views carry derated input checks and the clock slew that the top gives them. Its
+power, IR drop, clock and timing figures therefore differ from release 1.0's, and the views of both levels must
+come from the same release.

@@ -83,6 +83,12 @@ release 1.0, top kit       xeng_top, kit       sign-off        +0.027    n/a    
 1.1 second, top            xeng_top, base      sign-off        +0.073    n/a      +0.045  0         0      n/a
 1.1 second, part. kit      xeng_part, kit      sign-off        +0.052    n/a      +0.056  0         0      n/a
 1.1 second, top kit        xeng_top, kit       sign-off        +0.142    n/a      +0.036  0         0      n/a
+1.1 release, top tree      xeng_top, base      clock tree      -0.03     -0.04    +0.04   n/a       n/a    n/a
+1.1 release, top GR        xeng_top, base      global route    -0.01     -0.01    +0.04   0         n/a    n/a
+release 1.1, partition     xeng_part, base     sign-off        +0.166    n/a      +0.027  0         0      n/a
+release 1.1, part. kit     xeng_part, kit      sign-off        +0.052    n/a      +0.056  0         0      n/a
+release 1.1, top           xeng_top, base      sign-off        +0.073    n/a      +0.045  0         0      n/a
+release 1.1, top kit       xeng_top, kit       sign-off        +0.161    n/a      +0.036  0         0      n/a
 =========================  ==================  ==============  ========  =======  ======  ========  =====  =========
 
 The sign-off rows give sign-off's own worst slacks over both modes and the three corners, with its max-RC
@@ -100,12 +106,13 @@ the rerun of both levels), kit_update_eco.rst (the kit update's derived views an
 whole `make signoff` from a fresh clone), release_1_0_first.rst (the antenna ECO stage, tried in the earlier
 clone, the first uninterrupted `make signoff` with the release bars, whose kit-update top stopped, and the trials
 of its fixes), release_1_0.rst (the run that gave release 1.0), release_1_1.rst (the first candidate run of the
-release 1.1 flow) and release_1_1_second.rst (the second candidate build, with the views' derated checks, the
-diodes beside far gates and the open net in extraction). history.rst holds the project's history up to release 1.0: the RTL freeze, the release 1.0
+release 1.1 flow), release_1_1_second.rst (the second candidate build, with the views' derated checks, the
+diodes beside far gates and the open net in extraction) and release_1_1_release.rst (the run that gave release
+1.1). history.rst holds the project's history up to release 1.0: the RTL freeze, the release 1.0
 run and its antenna ECO stage, the weaknesses that release 1.1 addresses and the mutants that survived.
 
 The pictures xeng_part_placed.png and xeng_top_placed.png are drawn by `make pictures` (flow/layout_picture.py)
 from the last placement of each level, and xeng_top_routed.png by `make pictures-final` from the top's final
 database of the first release 1.0 run, which drew the same picture, byte for byte, as the earlier release run's.
 The release 1.0 run's final DEF of the top is that run's. xeng_top_final.png, which the README shows, is drawn by
-`make pictures-gds` (flow/gds_picture.py) from the top's final GDS of the release 1.1 candidate run.
+`make pictures-gds` (flow/gds_picture.py) from the top's final GDS of the release 1.1 run.

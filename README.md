@@ -10,7 +10,7 @@ corner turn, scheduler, spine, dump merge and control. It uses 19 SRAM macros.
 
 ![xeng_top, drawn from its final GDS](runs/xeng_top_final.png)
 
-*The top's final GDS from the first release 1.1 candidate run, drawn by `make pictures-gds`: the top's cells in orange,
+*The top's final GDS from the release 1.1 run, drawn by `make pictures-gds`: the top's cells in orange,
 the four partitions' cells in green, the SRAMs in blue.*
 
 The specification is in doc/: the plan (doc/plan.rst), the interface (doc/interface.rst), the integration notes
@@ -18,19 +18,13 @@ The specification is in doc/: the plan (doc/plan.rst), the interface (doc/interf
 
 ## Release
 
-Release 1.0, commit `7b2f8f9`, is the signed-off release: one `make signoff SIGNOFF_FLAGS=--release` on a fresh
-clone gave SIGNOFF PASS in all four configurations, and every own check passed (runs/release_1_0.rst).
-
-The flow of release 1.1 is in this checkout. It keeps the RTL, outline, pins and macros of release 1.0, prevents
-antennas in the frozen flow, writes the partition's views with derated input checks and the clock slew that the
-top gives them, judges the kit-update ECO on flat timing and keeps its best round, and models clock wires on the
-layers that they take (doc/design_review.rst, rows 27 to 34). Two candidate builds have been made, each by one
-`make signoff SIGNOFF_FLAGS=--release` on a fresh clone (runs/release_1_1.rst, runs/release_1_1_second.rst). The
-second, of commit `9cbe0ee`, met the antenna, margin and tree-stage aims, and its rows are in runs/signoff.csv.
-Its top failed sign-off's parasitics group on one net that extraction reads as open, frozen and after the ECO,
-and its flat timing and clock-tree checks with it. Commit `ff31faf` mends such nets in the top's ECO and in the
-kit-update ECO. Run on that build from the top's ECO to its GDS, it passed sign-off's parasitics, routing,
-slack, electrical and antenna groups. Release 1.1 is due from one uninterrupted run of this commit.
+Release 1.1, commit `4c7a3da`, is the signed-off release: one `make signoff SIGNOFF_FLAGS=--release` on a fresh
+clone with an empty build folder and HOME gave SIGNOFF PASS in all four configurations, and every own check
+passed, frozen and after the kit-update ECO (runs/release_1_1_release.rst). It keeps the RTL, outline, pins and
+macros of release 1.0 (commit `7b2f8f9`, runs/release_1_0.rst). Its flow prevents antennas without a gate list,
+gives the partition's views the derated input checks and the clock slew that the top gives them, judges the
+kit-update ECO on flat timing, models clock wires on the layers that they take, and mends loads that
+extraction leaves open (doc/design_review.rst, rows 27 to 34).
 
 signoff/pending holds a row for each open item, with its figure and cause. Every run is listed in runs/runs.rst,
 and runs/history.rst tells the project's history up to release 1.0.
@@ -38,33 +32,32 @@ and runs/history.rst tells the project's history up to release 1.0.
 ## Targets
 
 Where a cell holds two figures, the first is the frozen design's and the second the one after the kit-update ECO.
-Release 1.0 figures come from runs/release_1_0.rst and the others from the second release 1.1 candidate build
-(runs/release_1_1_second.rst).
+Figures come from the release runs (runs/release_1_0.rst, runs/release_1_1_release.rst).
 
-| Target | Limit | Release 1.0 | Release 1.1 second candidate | Check |
+| Target | Limit | Release 1.0 | Release 1.1 | Check |
 |---|---|---|---|---|
 | Lanes per partition | 6 or 8, nearest 15,000 instances | 6 (25,316 cells less buffers, 27,760 at 8) | same RTL | runs/lane_count.rst |
 | Throughput, vector_cycles x lanes | at most 144 | 24 x 6 = 144 | 24 x 6 = 144 | `make bench-top`, test=workload |
 | One-block-set integrations | paced by the dump port | 1,728 cycles a block-set | 1,728 cycles | `make bench-top`, test=lengths |
 | Line and branch coverage | 90% each | top 100% and 99.6%, partition 100% and 98.9% | the same | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 95%, top 26 of 30 and 18 of 20 | the same | sign-off mutants |
-| Partition sign-off, both modes | SIGNOFF PASS | PASS, 30 groups; PASS, 31 groups | every group but record (first candidate's rows); the same. `--record` runs PASS, 29 and 30 groups | `make signoff` |
+| Partition sign-off, both modes | SIGNOFF PASS | PASS, 30 groups; PASS, 31 groups | PASS, 30 groups; PASS, 31 groups | `make signoff` |
 | Partition setup / hold | at least 0 | +0.181 / +0.018 ns; +0.058 / +0.032 ns | +0.166 / +0.027 ns; +0.052 / +0.056 ns | sign-off |
 | Partition power, static IR drop | IR drop 0.5% of the 2% | 53.5 mW, 0.11%; 54.7 mW, 0.11% | 53.4 mW, 0.11%; 54.7 mW, 0.11% | sign-off |
 | Partition DRC, LVS, antennas | clean | 0 markers, pass, 0; the same | the same | sign-off |
-| Top sign-off, both modes | SIGNOFF PASS | PASS, 31 groups; PASS, 32 groups | parasitics failed on one open net, with record and levels; kit-update parasitics failed, with record and levels | `make signoff` |
-| Top setup / hold | at least 0 | +0.108 / +0.045 ns; +0.027 / +0.035 ns | +0.073 / +0.045 ns; +0.142 / +0.036 ns | sign-off |
+| Top sign-off, both modes | SIGNOFF PASS | PASS, 31 groups; PASS, 32 groups | PASS, 31 groups; PASS, 32 groups | `make signoff` |
+| Top setup / hold | at least 0 | +0.108 / +0.045 ns; +0.027 / +0.035 ns | +0.073 / +0.045 ns; +0.161 / +0.036 ns | sign-off |
 | Top power, static IR drop | IR drop 1.5% of the 2% | 257.3 mW, 0.13%; 263.1 mW, 0.14% | 255.8 mW, 0.12%; 261.7 mW, 0.13% | sign-off |
 | Top DRC, LVS, antennas | clean | 0 markers, pass, 0; the same | the same | sign-off |
 | Antennas, stricter diode count | no gate over 200 | 0 at both levels, top after the antenna ECO stage; the same | 0 at both levels; the same | `make antenna-part`, `make antenna-top`, `kit-` twins |
 | Partition flat timing, setup / hold | no negative slack | +0.466 / +0.027 ns; +0.058 / +0.032 ns | +0.437 / +0.026 ns; +0.052 / +0.056 ns | `make flat-timing-part` |
-| Flat timing across both levels | no negative slack | +0.282 / +0.037 ns; +0.001 / +0.035 ns | +0.251 / +0.039 ns, failed on the open net; +0.052 / +0.036 ns, failed on the open net | `make flat-timing` |
+| Flat timing across both levels | no negative slack | +0.282 / +0.037 ns; +0.001 / +0.035 ns | +0.251 / +0.039 ns; +0.052 / +0.036 ns | `make flat-timing` |
 | Partition insertion and skew | insertion at most 5.1 ns | 2.737 ns, 0.183 ns; 2.864 ns, 0.235 ns | 2.743 ns, 0.256 ns; 2.868 ns, 0.345 ns | `make clock-tree-part` |
-| Top clock tree, clk | insertion at most 4.5 ns (5.1 ns with the partition) | 3.701 ns, skew 0.587 ns; 3.862 ns, skew 0.653 ns | 3.739 ns, skew 0.595 ns, failed on the open net; 3.920 ns, skew 0.673 ns, failed on the open net | `make clock-tree` |
+| Top clock tree, clk | insertion at most 4.5 ns (5.1 ns with the partition) | 3.701 ns, skew 0.587 ns; 3.862 ns, skew 0.653 ns | 3.739 ns, skew 0.595 ns; 3.920 ns, skew 0.673 ns | `make clock-tree` |
 | Hold buffers, chip | under 10% of cell area | 0.57%; 0.57% | 0.51%; 0.55% | `make clock-tree-part`, `make clock-tree` |
 | Top tree stage against global route | within 0.1 ns | 0.59 ns | 0.02 ns (-0.03 against -0.01 ns) | flow logs |
-| Top clock wire below Metal4 | clock range Metal4 to TopMetal1 | 155 nets over 20 um below the then Metal5 range, up to 1,474 um | 21 nets with 20 to 54 um at their pins | `make clock-layers-top` |
-| Scan shift | every chain shifts | 20 chains; the same | 20 chains; 20 chains | `make scan-shift-part`, `make scan-shift-top` |
+| Top clock wire below its range | clock range Metal4 to TopMetal1 | 155 nets over 20 um below the then Metal5 range, up to 1,474 um | 21 nets with 20 to 54 um at their pins (open) | `make clock-layers-top` |
+| Scan shift | every chain shifts | 20 chains; the same | 20 chains; the same | `make scan-shift-part`, `make scan-shift-top` |
 | Four-state reset | no control output unknown after reset | pass; pass | pass; pass | `make reset-x` |
 | Idle standard-cell power | at most 15% of full load | 4.3%; 4.3% | 4.4% (11.5 of 263.7 mW); 4.3% (11.7 of 270.6 mW) | `make idle-power` |
 | Floorplan check, final layouts | as planned; after the ECO, every macro and pin as frozen | every item at both levels; the same | every item at both levels; the same | `make check-final` |
@@ -97,10 +90,9 @@ judges them. Four branches run side by side:
   fails on any banned cell in an ECO database or netlist.
 
 Each own check has a self-test that must see it fail on a bad input that it derives. `make signoff
-SIGNOFF_FLAGS=--release` gives each sign-off run the release bars. With eight flow threads the second release
-1.1 candidate build took the partition to its views in 42 minutes, the top after it in 71 minutes and each
-kit-update ECO in one round; the views of the top after its ECO were written 2 h 44 min after the start, and the
-sign-off runs and own checks took about 1.5 hours more (runs/release_1_1_second.rst).
+SIGNOFF_FLAGS=--release` gives each sign-off run the release bars. With eight flow threads the release 1.1 run
+took 3 h 25 min: the partition's views after 38 minutes, the top's after 1 h 29 min, the kit-update top's after
+2 h 13 min, and the sign-off runs and own checks to the end (runs/release_1_1_release.rst).
 
 The flow stages are `make place-part`, `cts-part`, `grt-part`, `route-part`, `eco-part`, `final-part`,
 `gds-part` and `abstract-part`, and the same with `-top` for the top. Each is hashed and runs again only when its
@@ -131,22 +123,19 @@ repository.
 
 ## Open items
 
-- Release 1.1 is not cut. Its run must show the open-net mend of `ff31faf` at the top, frozen and after the
-  kit-update ECO, and give SIGNOFF PASS with the rows now in runs/signoff.csv.
-- A partition's ECO reads no extraction, so an open net of the kind above would reach the partition's sign-off.
-- 21 top clock nets that drive no register keep 20 to 54 um of wire on Metal2 and Metal3 at their pins.
-- Flat setup after the kit update is +0.052 ns inside the partitions (the lanes' weighted_start flags to the
-  preaccumulator) and flat hold +0.036 ns across the boundary, each within 2 ps of its aim.
-- Scan stitching and the floorplan check share one procedure for finding synchronizer first stages, so the check
-  is not independent of the stitcher. A synchronizer behind logic would be missed, and the top's wrapper count
-  would then fail.
-- The floorplan check on the ECO reads the kit's Liberty, not the derived one. It judges no timing figure.
-- Scan shift and four-state reset simulate the kit's Verilog models, which still hold the banned cells. The
-  banned-cell check covers them.
-- The hand-off Liberty views carry no pg_pin, and their area is the cells' and macros', not the outline's.
-- The kit's extra DRC rules are left out at both levels, as at a release of a block over 10,000 cells.
-- The stricter antenna check fails every marker and does not apply the sign-off command's allowance of ratios up
-  to 220. Two inputs of one instance with equal ratios count as one gate. The diodes beside far gates follow
-  OpenROAD's ratio without the driver, which the kit's deck passes on most such gates (1,345 diodes at the top).
-- Some mutants survive within the bar (4 of 30 and 2 of 20 control mutants at the top, 1 of 30 and 1 of 20 in the
-  partition). runs/history.rst lists release 1.0's survivors and why none changes a port's transfers.
+signoff/pending holds each open item with its figure and cause, and the release 1.1 run record lists what was
+not checked.
+
+- 21 top clock nets keep 20 to 54 um on Metal2 and Metal3 at their pins, below their Metal4 to TopMetal1 range.
+- A partition's ECO reads no extraction and has no step for loads that extraction leaves open.
+- Flat margins after the kit update stand within 2 ps of their aims: setup +0.052 ns inside the partitions,
+  hold +0.036 ns.
+- The floorplan check shares its synchronizer search with the scan stitcher, and on the ECO reads the kit's
+  Liberty. Scan shift and four-state reset simulate the kit's cell models, banned cells included; the
+  banned-cell check finds none of those in the ECO netlists.
+- The hand-off Liberty views have no pg_pin, and their area is the cells' and macros'. The kit's extra DRC
+  rules are left out at both levels.
+- The stricter antenna check fails every marker, without sign-off's allowance up to 220. Diodes beside far
+  gates follow OpenROAD's ratio without the driver (1,345 at the top).
+- Mutants that survive within the bar: 4 of 30 and 2 of 20 control at the top, 1 and 1 in the partition
+  (runs/history.rst).

@@ -63,7 +63,9 @@ The worst setup in every configuration is func at slow, the worst hold func at f
 After the run, `signoff run CONFIG --record` (no release bars, since the two do not combine) was run once for each
 configuration on this run's build, each in a clone of its own with an output folder of its own, and wrote the
 rows of runs/signoff.csv that are now committed; every row comes from this run's databases. Each gave SIGNOFF
-PASS with record not applicable. The partition's rows came out byte for byte as before.
+PASS with record not applicable (29, 30, 30 and 31 groups). The partition's rows came out byte for byte as
+before; of the top's, setup, hold, cell area and wire length moved within their tolerance, and the kit-update
+top's setup from +0.142 to +0.161 ns.
 
 The kit-update ECO
 ------------------
@@ -270,9 +272,11 @@ What would be tried next
 - Top, after the kit update: u_dump/part_ready[1] to u_dump/integration[15] (+0.161 ns) and, for hold, the
   integration_gray register to u_sched and u_spine (+0.036 ns, flat and in sign-off); a hold margin of 0.05 ns
   in the top's kit-update rounds would cost some of the setup margin above.
-- Clock nets below their range: the 21 nets are the short nets between tree buffers that the detailed router
-  takes on Metal2 and Metal3 near their pins. Pin access guides held to Metal4, or the tree buffers of those
-  nets placed under free Metal4 tracks, would be tried first.
+- Clock nets below their range: the 21 nets join tree buffers that stand close together. clknet_5_2_0_sched_clk,
+  for one, drives seven sg13g2_buf_16 leaf buffers within 90 by 76 um of its own buffer, and clknet_0_dump_clk
+  four within 16 by 65 um (read from this run's final database), so the router joins neighbouring pins on
+  Metal2 and Metal3 without rising to Metal4. Global-route guides without the lower layers for these nets, or
+  the tree's upper buffers spread by at least a few gcells, would be tried first.
 - Open nets in a partition: its ECO reads no extraction, so an open net there would reach sign-off; the
   extraction of the partition's ECO result would find it.
 

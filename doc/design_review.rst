@@ -331,7 +331,8 @@ says so.
        and writes it over the model's value. Without the derates the measurement must reproduce the model within
        2 ps, or the step stops. The top's floorplan hashes the views.
      - the views of the second candidate build (within 0.00001 ns without derates at every corner, 466
-       constraints changed in each view), and flat timing across both levels in that build and in the release 1.1 run: hold at fast +0.039 ns
+       constraints changed in each view), and flat timing across both levels in that build and in the release
+       1.1 run: hold at fast +0.039 ns
    * - 33
      - Flat timing read the partition's scan hops 10 to 15 ps under the partition's own sign-off (beat_data[71] to
        u_window.base[0] SCD: +0.017 ns across both levels against +0.028 ns), so the partition's 40 ps hold

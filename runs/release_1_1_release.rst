@@ -286,7 +286,8 @@ What failed or was not checked
 - 21 top clock nets below their layer range at their pins (signoff/pending, clock-layers).
 - The partition's ECO has no open-net step.
 - The stricter antenna check fails every marker and does not apply the sign-off command's allowance up to 220;
-  in the top's kit-update ECO 7 gates stay over a ratio of 150 in OpenROAD's count without a diode (in the second
-  candidate build these were clock gates, which get none); the stricter check passed them.
+  in the top's ECO and in its kit-update ECO 7 gates stay over a ratio of 150 in OpenROAD's count without a
+  diode (in the second candidate build these were gates on clock nets, which get none); the stricter check
+  passed them.
 - Flat margins after the kit update are within 2 ps of their aims (+0.052 against 0.05 ns, +0.036 against
   0.035 ns).

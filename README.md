@@ -130,8 +130,8 @@ not checked.
 - A partition's ECO reads no extraction and has no step for loads that extraction leaves open.
 - Flat margins after the kit update stand within 2 ps of their aims: setup +0.052 ns inside the partitions,
   hold +0.036 ns.
-- The floorplan check shares its synchronizer search with the scan stitcher, and on the ECO reads the kit's
-  Liberty. Scan shift and four-state reset simulate the kit's cell models, banned cells included; the
+- The floorplan check shares its synchronizer search with the scan stitcher, so it would miss what the stitcher
+  misses (a synchronizer behind logic), and on the ECO it reads the kit's Liberty. Scan shift and four-state reset simulate the kit's cell models, banned cells included; the
   banned-cell check finds none of those in the ECO netlists.
 - The hand-off Liberty views have no pg_pin, and their area is the cells' and macros'. The kit's extra DRC
   rules are left out at both levels.

@@ -153,8 +153,8 @@ scan_in/out[4+4p to 7+4p]  u_part p  clk    1,002, 1,002, 1,002, 1,000 in each
 
 The lengths are those of the scan-shift checks on the final layouts of the release 1.1 run. Shift mode holds
 scan_en and scan_mode at 1, with both clocks at 25 MHz, so a pattern takes 1,002 shift cycles, about 40 us.
-scan_mode also forces every clock gate on. In functional mode both controls must be held at 0. The constraints have two modes,
-func and shift, and no separate capture mode.
+scan_mode also forces every clock gate on. In functional mode both controls must be held at 0. The constraints
+have two modes, func and shift, and no separate capture mode.
 
 Hand-off views
 --------------

@@ -347,6 +347,62 @@ Test ports
 
 Both are held at 0 in functional mode. In shift mode both clocks run at 25 MHz.
 
+Bypass revision
+---------------
+
+The bypass revision of `xeng_top` adds one control bit, CTRL.bypass, with which an observation is correlated
+without blanking while the trackers keep stepping, so that blanking can be switched on again without a new
+warm-up. Every port, every other register and every rule above hold unchanged in the bypass revision. The
+revision is made by an ECO on the layout after the kit update, and its views are delivered beside that layout's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CTRL
+     - RW
+     - 0
+     - [0] enable, [1] bypass
+
+A CTRL write takes bits [1:0] and ignores the rest, and a CTRL read returns both bits with zeros above. The
+error cases of the APB registers are unchanged.
+
+Software tells the revisions apart by writing 3 to CTRL and reading it back: the revision without bypass
+returns 1, the bypass revision returns 3. A write of 2 reads back 0 and 2 respectively, and leaves enable at 0
+on both.
+
+bypass reaches the core over the configuration handshake like every other field: it is held, staged and
+committed with them, so the core takes either the old or the complete new configuration whatever cycle a
+reset falls in, and STATUS.busy keeps its meaning.
+
+The committed bypass is taken at word 0 of a block-set in the blanking unit, at the same point as THRESHOLD,
+and holds for the whole block-set. Each word is blanked or passed by the bypass of its own block-set, also
+when the next block-set's word 0 follows word 383 in the next cycle. While bypass is in force for a block-set:
+
+- no sample is blanked, so every weight leaves the blanking unit as it arrived (w' = w);
+- the trackers step exactly as with bypass 0, from the same P, M, D, S_m and S_d and on the same samples, since
+  a step depends on the arriving weight and never on the blanking decision.
+
+Tracker states are therefore at every point equal to those of a run with the same samples and configuration
+in which bypass was never set. The totals of an integration hold the unblanked samples of exactly those of its
+block-sets that ran with bypass in force, and are blanked as usual in the others. In particular, the totals of
+every integration whose first block-set is the one where bypass returns to 0, or a later one, equal those of
+the run that never set bypass. An integration that spans a bypassed block-set differs from that run.
+
+Resets:
+
+- presetn alone returns CTRL to 0 (enable 0, bypass 0). The core keeps its committed bypass until the fresh copy
+  that follows the release is committed, and then has bypass 0.
+- rst_n alone clears the core's committed bypass to 0, as for every other field. The core then has bypass 0
+  until it has reloaded the configuration over the handshake, and from then the register's value. CTRL keeps
+  its value.
+- Both together leave the register and the core with bypass 0.
+
 Partition ports
 ---------------
 

@@ -8,17 +8,19 @@ export TMPDIR := /tmp
 LEVELS := xeng_part xeng_top
 SIGNOFF := signoff run
 
-.PHONY: signoff signoff-part signoff-top own-checks ci ci-function ci-part-bench ci-flow check-lanes model-test bench bench-part bench-top mutants-top mutants-part early check-gpl-part clean
+.PHONY: signoff signoff-part signoff-top own-checks ci ci-function ci-part-bench ci-bypass ci-flow check-lanes model-test bench bench-part bench-top mutants-top mutants-part early check-gpl-part clean
 
 # CHECKS RUN IN CI
 # The bench and its mutants run beside the flow, which takes eight threads.
 ci:
-	$(MAKE) check-lanes model-test kit-views-test kit-views-selftest
-	$(MAKE) -j 3 --output-sync=target ci-function ci-part-bench ci-flow
+	$(MAKE) check-lanes model-test kit-views-test kit-views-selftest bypass-model-test
+	$(MAKE) -j 4 --output-sync=target ci-function ci-part-bench ci-flow ci-bypass
 
 ci-function: bench-top mutants-top
 
 ci-part-bench: bench-part mutants-part
+
+ci-bypass: bench-bypass mutants-bypass
 
 ci-flow: gpl-part synth-top
 	$(MAKE) check-gpl-part early
@@ -52,10 +54,11 @@ check-gpl-part:
 	$(MAKE) check-part CHECK_STAGE=3_1_global_place
 
 # SIGN-OFF
-# Both levels are built to GDS with their hand-off views, frozen and after the kit update's ECO, then judged by
-# the signoff command and by the project's own checks. Four branches run side by side: each level's sign-off
-# starts once its layout and views exist, the partition's beside the top's flow, and the ECO's once its stage
-# has run. Every check runs whatever the others give, and the target fails if any of them failed.
+# Both levels are built to GDS with their hand-off views, frozen and after the kit update's ECO, and the top
+# again after the bypass ECO, then judged by the signoff command and by the project's own checks. Five branches
+# run side by side: each level's sign-off starts once its layout and views exist, the partition's beside the
+# top's flow, and each ECO's once its stage has run. Every check runs whatever the others give, and the target
+# fails if any of them failed.
 PART_CHECKS := scan-shift-part scan-shift-selftest flat-timing-part flat-timing-selftest clock-tree-part clock-tree-selftest \
   antenna-part antenna-selftest
 TOP_CHECKS := check-final check-floorplan-selftest scan-shift-top reset-x reset-x-selftest idle-power idle-power-selftest \
@@ -69,10 +72,11 @@ SIGNOFF_JOBS ?= 8
 # SIGNOFF_FLAGS=--release judges every level with the release bars (make signoff SIGNOFF_FLAGS=--release).
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-part-branch signoff-top-branch signoff-kit-part-branch signoff-kit-top-branch signoff-kit-part signoff-kit-top
+.PHONY: signoff-part-branch signoff-top-branch signoff-kit-part-branch signoff-kit-top-branch signoff-kit-part signoff-kit-top \
+  signoff-bypass-branch signoff-bypass
 signoff:
-	$(MAKE) -k -j 4 --output-sync=recurse signoff-part-branch signoff-top-branch signoff-kit-part-branch \
-	  signoff-kit-top-branch
+	$(MAKE) -k -j 5 --output-sync=recurse signoff-part-branch signoff-top-branch signoff-kit-part-branch \
+	  signoff-kit-top-branch signoff-bypass-branch
 
 # The partition's branch takes four sign-off jobs, since the top's flow runs beside it on eight threads.
 signoff-part-branch: gds-part abstract-part
@@ -108,6 +112,16 @@ signoff-kit-top-branch: views-kit
 	cat build/checks/kit_antenna_top.log; \
 	exit $$status
 
+signoff-bypass-branch: views-bypass
+	status=0; \
+	mkdir -p build/checks; \
+	$(MAKE) bypass-antenna-top > build/checks/bypass_antenna_top.log 2>&1 & antenna=$$!; \
+	$(MAKE) signoff-bypass SIGNOFF_JOBS=4 || status=1; \
+	$(MAKE) own-checks OWN_CHECKS="$(BYPASS_CHECKS)" || status=1; \
+	wait $$antenna || { echo "own check failed: bypass-antenna-top"; status=1; }; \
+	cat build/checks/bypass_antenna_top.log; \
+	exit $$status
+
 signoff-part:
 	$(SIGNOFF) signoff/xeng_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
@@ -120,6 +134,9 @@ signoff-kit-part:
 signoff-kit-top:
 	$(SIGNOFF) signoff/xeng_top_kit_update.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+signoff-bypass:
+	$(SIGNOFF) signoff/xeng_top_bypass.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
 own-checks:
 	status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; done; \
@@ -130,4 +147,5 @@ clean:
 
 -include flow/flow.mk
 -include checks/*.mk
--include eco/*.mk
+# The bypass ECO starts from the kit update's stages, so its rules come last.
+-include $(filter-out eco/bypass.mk,$(wildcard eco/*.mk)) eco/bypass.mk

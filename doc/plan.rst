@@ -615,3 +615,38 @@ An ECO stage on each level's signed-off database then swaps or removes the banne
 setup and hold with allowed cells only, routes incrementally and streams GDS. The outline, pins and macros stay
 put, and each level has its own ECO sign-off configuration with the same limits and a [frozen] table. The early
 SRAM clock keeps the hold repair small once delay cells are gone.
+
+Blanking bypass
+---------------
+
+CTRL.bypass lets an observation be correlated without blanking while the trackers keep stepping (Hokiva-XENG
+interface, section Bypass revision). It is added as a functional ECO on the top's final database after the kit
+update, so the frozen design and the kit-update ECO stay as they are. The RTL, the reference model and the
+testbench change by one patch, eco/bypass.patch, which make applies to a copy of the sources.
+
+In the RTL the bit follows the other configuration fields through the handshake: the APB register bit, its held
+copy, a staging bit and the committed bit. The blanking unit holds the committed bit at word 0 of a block-set, on
+the same select as THRESHOLD. The hold changes while word 383 of the previous block-set is still two stages from
+the weight gate, so each word takes the held bypass at stage 2, where the product with THRESHOLD is formed, and
+carries it to the gate of stage 3. A sample is then blanked only when the rule says so and bypass is 0. The
+trackers step on the arriving weight, so bypass never reaches them. That makes six flip-flops.
+
+On the database the change is made by eco/bypass_edit.tcl, which finds every object by name or through its pins:
+
+- the six flip-flops, with the names that synthesis gives the patched RTL. Each is a scan flop that follows a flop
+  of its own clock on that flop's chain, takes its clock, scan enable and reset nets (or a tie cell where the RTL
+  has no reset), and moves to another net of the same root where one has reached the fanout limit of 8;
+- a decode of CTRL from the address ports (psel with all twelve address bits low), and a write strobe with
+  penable, pwrite and pready;
+- one multiplexer a flop, the held copy on held_enable's select and the block-set hold on THRESHOLD's;
+- capture and commit formed again from the handshake's flops;
+- an AND-OR gate on read data bit 1 and one on each of the 16 weight bits at the gate, which OR in the unblanked
+  weight while the carried bypass is set, driven through two buffers for the fanout limit.
+
+Each new cell is put at the mean of the cells that it serves and legalized with every start cell locked. Only the
+nets of new cells are routed again, then antennas are mended as in the kit update. Later rounds repair setup and
+hold where extraction or flat timing shows a miss, with every start cell and net outside the change marked
+dont_touch, so that repair can only size the new cells and add buffers. The patched RTL is synthesized with the
+frozen settings and its banned cells are swapped as for the kit update, which gives the equivalence reference.
+signoff/xeng_top_bypass.toml judges the result with the top's limits, the kit update's corners and views, and a
+[frozen] table that keeps placement, ports, pins, pin order and outline.

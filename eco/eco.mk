@@ -13,12 +13,16 @@ KIT_SCRIPTS := $(addprefix $(XENG_ROOT)/eco/,eco.mk kit_load.tcl kit_eco.tcl rou
   $(addprefix $(XENG_ROOT)/flow/,common.tcl route_steps.tcl extracted_slew.tcl open_nets.tcl) \
   $(XENG_ROOT)/checks/flat_timing/sessions.sh $(wildcard $(XENG_ROOT)/checks/flat_timing/*.tcl)
 
-# kit_stage: level, script, log name and any further environment
-kit_env = FLOW_LEVEL=$(1) FLOW_RUN_DIR=$(KIT_DIR)/$(1) FLOW_THREADS=$(KIT_THREADS_$(1)) FLOW_BLOCK_DIR=$(KIT_DIR)/xeng_part \
+# kit_stage: level, script, log name and any further environment. A functional ECO that starts from this ECO's
+# result runs the same stages in a folder of its own (KIT_RUN_DIR), with its own environment (KIT_ENV) and
+# repair script (KIT_REPAIR).
+kit_run_dir = $(or $(KIT_RUN_DIR),$(KIT_DIR)/$(1))
+kit_env = FLOW_LEVEL=$(1) FLOW_RUN_DIR=$(kit_run_dir) FLOW_THREADS=$(KIT_THREADS_$(1)) FLOW_BLOCK_DIR=$(KIT_DIR)/xeng_part \
   KIT_VIEW_DIR=$(KIT_DIR) KIT_START=$(FLOW_BUILD)/$(1)/$(FLOW_VARIANT)/6_final.odb FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
-kit_stage = cd $(XENG_ROOT) && $(4) $(call kit_env,$(1)) \
-  openroad -no_init -threads $(KIT_THREADS_$(1)) -exit $(2) > $(KIT_DIR)/$(1)/$(3).log 2>&1 \
-  || { tail -n 30 $(KIT_DIR)/$(1)/$(3).log; exit 1; }
+kit_stage = cd $(XENG_ROOT) && $(call kit_env,$(1)) $(KIT_ENV) $(4) \
+  openroad -no_init -threads $(KIT_THREADS_$(1)) -exit $(2) > $(kit_run_dir)/$(3).log 2>&1 \
+  || { tail -n 30 $(kit_run_dir)/$(3).log; exit 1; }
+KIT_REPAIR ?= eco/kit_eco.tcl
 
 # kit_rounds: level. Each round extracts the last result in a session of its own, then repairs and routes in a
 # second. The first round always repairs, as it swaps the banned cells, with the level's first margins. Each
@@ -28,15 +32,15 @@ kit_stage = cd $(XENG_ROOT) && $(4) $(call kit_env,$(1)) \
 # the fourth round's result is judged, and the final stage starts from the round whose result scored best.
 kit_rounds = \
   $(call kit_stage,$(1),eco/kit_eco.tcl,kit_extract_1,KIT_ECO=extract KIT_ROUND=1) && \
-  echo "repair $(KIT_FIRST_MARGINS_$(1))" > $(KIT_DIR)/$(1)/kit_round_1.verdict && \
-  $(call kit_stage,$(1),eco/kit_eco.tcl,kit_eco_1,KIT_ECO=repair KIT_ROUND=1) && \
+  echo "repair $(KIT_FIRST_MARGINS_$(1))" > $(kit_run_dir)/kit_round_1.verdict && \
+  $(call kit_stage,$(1),$(KIT_REPAIR),kit_eco_1,KIT_ECO=repair KIT_ROUND=1) && \
   for round in 2 3 4 5; do \
     ($(call kit_stage,$(1),eco/kit_eco.tcl,kit_extract_$$round,KIT_ECO=extract KIT_ROUND=$$round)) || exit 1; \
     $(call kit_flat_$(1),$$round) \
-    tclsh $(XENG_ROOT)/eco/round_verdict.tcl $(KIT_DIR)/$(1)/kit_round_$$round.timing $(KIT_TARGETS_$(1)) \
-      $(KIT_DIR)/$(1)/kit_round_$$round.verdict $(if $(kit_flat_$(1)),$(KIT_DIR)/$(1)/kit_flat_$$round/xeng_top) || exit 1; \
-    if grep -qx clean $(KIT_DIR)/$(1)/kit_round_$$round.verdict || [ $$round = 5 ]; then break; fi; \
-    ($(call kit_stage,$(1),eco/kit_eco.tcl,kit_eco_$$round,KIT_ECO=repair KIT_ROUND=$$round)) || exit 1; \
+    tclsh $(XENG_ROOT)/eco/round_verdict.tcl $(kit_run_dir)/kit_round_$$round.timing $(KIT_TARGETS_$(1)) \
+      $(kit_run_dir)/kit_round_$$round.verdict $(if $(kit_flat_$(1)),$(kit_run_dir)/kit_flat_$$round/xeng_top) || exit 1; \
+    if grep -qx clean $(kit_run_dir)/kit_round_$$round.verdict || [ $$round = 5 ]; then break; fi; \
+    ($(call kit_stage,$(1),$(KIT_REPAIR),kit_eco_$$round,KIT_ECO=repair KIT_ROUND=$$round)) || exit 1; \
   done
 
 # Setup and hold targets of the round verdict, in ns: at the partition on its own timing, at the top on flat
@@ -51,15 +55,15 @@ KIT_FIRST_MARGINS_xeng_top := 0.100 0.040
 # kit_flat_xeng_top: round. Flat timing of the round's start in every mode and corner. A session that misses
 # its slack is the verdict's to judge, so only a session that does not end counts as a failure, there.
 kit_flat_xeng_top = $(MAKE) --no-print-directory -C $(XENG_ROOT) flat-timing FLAT_CELL_LIB_DIR=$(KIT_DIR)/lib \
-  FLAT_CORNER_SPEF=yes FLAT_TIMING_DIR=$(KIT_DIR)/xeng_top/kit_flat_$(1) \
-  FLAT_TOP_NETLIST=$(KIT_DIR)/xeng_top/kit_round_$(1).v FLAT_TOP_SPEF=$(KIT_DIR)/xeng_top/kit_round_$(1).spef \
+  FLAT_CORNER_SPEF=yes FLAT_TIMING_DIR=$(call kit_run_dir,xeng_top)/kit_flat_$(1) \
+  FLAT_TOP_NETLIST=$(call kit_run_dir,xeng_top)/kit_round_$(1).v FLAT_TOP_SPEF=$(call kit_run_dir,xeng_top)/kit_round_$(1).spef \
   FLAT_PART_NETLIST=$(KIT_DIR)/xeng_part/6_final.v FLAT_PART_SPEF=$(KIT_DIR)/xeng_part/6_final.spef \
-  > $(KIT_DIR)/xeng_top/kit_flat_$(1).log 2>&1;
+  > $(call kit_run_dir,xeng_top)/kit_flat_$(1).log 2>&1;
 
-# kit_synth: level. The synthesized netlist with each banned cell replaced as the ECO replaces it, for
+# kit_synth: netlist. The synthesized netlist with each banned cell replaced as the ECO replaces it, for
 # equivalence and the cell count of sign-off. Pin names of the pairs are alike.
-kit_synth = mkdir -p $(KIT_DIR)/$(1) && sed -E -e 's/\<sg13g2_(buf_1|dlygate4sd[123]_1)\>/sg13g2_buf_2/g' \
-  -e 's/\<sg13g2_inv_1\>/sg13g2_inv_2/g' $(FLOW_BUILD)/results/ihp-sg13g2/$(1)/$(FLOW_VARIANT)/1_2_yosys.v > $@
+kit_synth = mkdir -p $(@D) && sed -E -e 's/\<sg13g2_(buf_1|dlygate4sd[123]_1)\>/sg13g2_buf_2/g' \
+  -e 's/\<sg13g2_inv_1\>/sg13g2_inv_2/g' $(1) > $@
 
 # The banned cells' own Liberty, with which sign-off compares the ECO with its start, which still holds them.
 .PHONY: kit-banned-libs
@@ -92,7 +96,7 @@ kit-eco-top: $(KIT_TOP_GDS) $(KIT_TOP_ABSTRACT) $(KIT_TOP_SYNTH) kit-banned-libs
 # view is written in a session of its own.
 define kit_level_rules
 $$(KIT_$(2)_SYNTH): $$($(2)_SYNTH)
-	$$(call kit_synth,$(1))
+	$$(call kit_synth,$(FLOW_BUILD)/results/ihp-sg13g2/$(1)/$(FLOW_VARIANT)/1_2_yosys.v)
 
 $$(KIT_$(2)_ECO): $$($(2)_FINAL) $(3) | kit-views
 	@mkdir -p $$(KIT_$(2)_DIR)

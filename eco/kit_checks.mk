@@ -62,11 +62,11 @@ kit-antenna-top:
 # start of placement, which the ECO keeps. Each macro must also keep the frozen database's master, place and
 # orientation. Pins and outline are left to sign-off, whose frozen group compares them with the same database.
 # kit_floorplan: level, log name and any further environment
-kit_floorplan = cd $(XENG_ROOT) && $(call stage_env,$(1)) FLOW_RUN_DIR=$(KIT_DIR)/$(1) FLOW_BLOCK_DIR=$(KIT_PART) \
+kit_floorplan = cd $(XENG_ROOT) && $(call stage_env,$(1)) FLOW_RUN_DIR=$(kit_run_dir) FLOW_BLOCK_DIR=$(KIT_PART) \
   FLOW_CHECK_STAGE=6_final FLOW_CHECK_START=$(FLOW_BUILD)/$(1)/$(FLOW_VARIANT)/2_2_scan.odb \
   FLOW_CHECK_FROZEN=$(FLOW_BUILD)/$(1)/$(FLOW_VARIANT)/6_final.odb $(3) \
-  openroad -no_init -threads $(FLOW_THREADS) -exit flow/check_floorplan.tcl > $(KIT_DIR)/$(1)/$(2).log 2>&1; \
-  status=$$?; grep -E '^(PASS|FAIL|check_floorplan|Error)' $(KIT_DIR)/$(1)/$(2).log; exit $$status
+  openroad -no_init -threads $(FLOW_THREADS) -exit flow/check_floorplan.tcl > $(kit_run_dir)/$(2).log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL|check_floorplan|Error)' $(kit_run_dir)/$(2).log; exit $$status
 
 kit-check-final: $(KIT_PART_FINAL) $(KIT_TOP_FINAL) $(PART_FINAL) $(TOP_FINAL)
 	status=0; \

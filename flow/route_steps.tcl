@@ -582,3 +582,55 @@ proc size_slow_sram_drivers {share slow_limit fast_limit} {
   }
   return $resized
 }
+
+# DETAILED ROUTE OF AN ECO
+# On a routed database the router can stop with DRT-1231 on a pin of an untouched net that has no access point
+# left. That net loses its wires too, and the route is run again.
+proc route_changed {report iterations} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -drc_report_iter_step 5 -verbose 1 \
+      -droute_end_iter $iterations} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} "$log\n$message"]
+    if {[llength $pins] == 0} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+        error "eco: no net at $pin: $message"
+      }
+      puts "eco: DRT-1231 at $pin, net [$net getName] is routed again"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -start_incremental
+    global_route -end_incremental
+  }
+  error "eco: detailed route failed four times"
+}
+
+# ANTENNAS ON REROUTED NETS
+# Rerouted nets can break the antenna ratio again. Diodes go in and the router mends the nets that they touched
+# (repair_antennas_within_fanout). On the routed database repair_antennas takes up the wires of the nets that it
+# works on, so every pass that places a diode is routed, even where the diode was taken out again; an unrouted
+# pass would leave such a net open. The passes end at one that places no diode.
+proc mend_antennas {prefix report} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    remove_fillers
+    lassign [repair_antennas_within_fanout ${prefix}_antenna] placed added buffers
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    if {$placed == 0} {
+      break
+    }
+    puts "eco: antenna pass $pass, $added diodes and [llength $buffers] buffers added"
+    route_changed $report 3
+  }
+}

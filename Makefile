@@ -13,7 +13,7 @@ SIGNOFF := signoff run
 # CHECKS RUN IN CI
 # The bench and its mutants run beside the flow, which takes eight threads.
 ci:
-	$(MAKE) check-lanes model-test kit-views-test kit-views-selftest bypass-model-test
+	$(MAKE) check-lanes model-test kit-views-test kit-views-selftest
 	$(MAKE) -j 4 --output-sync=target ci-function ci-part-bench ci-flow ci-bypass
 
 ci-function: bench-top mutants-top

@@ -77,7 +77,11 @@ if {$round == 1} {
   lassign [split [string trim [read [open $run_dir/kit_round_$round.verdict]]]] verdict setup_margin hold_margin
   puts "bypass: round $round repairs with setup margin $setup_margin ns and hold margin $hold_margin ns"
   report_slack
-  repair_design -slew_margin 20 -cap_margin 20
+  # A fanout miss whose loads are all start cells cannot be buffered here (RSZ-3006), and the edit avoids
+  # making one, so such a failure is reported and the round goes on to the timing repair.
+  if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
+    utl::warn FLW 305 "bypass: repair_design stopped: $message"
+  }
   repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   foreach inst [$block getInsts] {

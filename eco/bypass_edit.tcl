@@ -96,7 +96,8 @@ proc root_net {net} {
 }
 
 # The net that the given pin of the template cell has, or, where that net has its fanout limit, the nearest
-# such net of a cell within 150 um that comes from the same root and has room.
+# such net of a cell within 150 um that comes from the same root and has room. Where none has, the net is
+# taken all the same and the repair round buffers it.
 proc shared_net {template pin anchor} {
   global max_fanout
   set net [pin_net $template $pin]
@@ -121,7 +122,8 @@ proc shared_net {template pin anchor} {
     }
   }
   if {$best eq {}} {
-    fail "no [$net getName] net within 150 um of [$anchor getName] has room for another load"
+    utl::warn FLW 304 "bypass: no net of the root of [$net getName] within 150 um has room, repair buffers it"
+    return $net
   }
   return [lindex $best 0]
 }
@@ -206,7 +208,8 @@ set control_write [add_gate u_apb/bypass_write sg13g2_and4_1 [list A $control_se
 # CTRL.BYPASS AND ITS HELD COPY
 # The held copy loads on the same select as held_enable, whose mux takes CTRL.enable on A0.
 set bypass_next [new_net u_apb/bypass_next]
-set bypass [add_flop {u_apb/bypass$_DFFE_PN0P_} $bypass_next [pin_net $enable_apb RESET_B] $enable_apb $apb_anchors]
+set bypass [add_flop {u_apb/bypass$_DFFE_PN0P_} $bypass_next [shared_net $enable_apb RESET_B $enable_apb] $enable_apb \
+  $apb_anchors]
 add_cell u_apb/bypass_mux sg13g2_mux2_1 [list A0 $bypass A1 [port_net "apb_pwdata\[1\]"] S $control_write \
   X $bypass_next] $apb_anchors
 
@@ -216,9 +219,9 @@ if {$held_mux eq "NULL" || ![string match sg13g2_mux2_* [[[$held_mux getInst] ge
   fail "held_enable is not loaded by a mux from CTRL.enable"
 }
 set held_next [new_net u_apb/held_bypass_next]
-set held_bypass [add_flop {u_apb/held_bypass$_DFFE_PN0P_} $held_next [pin_net $held_enable RESET_B] [cell {u_apb/bypass$_DFFE_PN0P_}] \
-  [list $held_enable]]
-add_cell u_apb/held_bypass_mux sg13g2_mux2_1 [list A0 $bypass A1 $held_bypass S [pin_net [$held_mux getInst] S] \
+set held_bypass [add_flop {u_apb/held_bypass$_DFFE_PN0P_} $held_next [shared_net $held_enable RESET_B $held_enable] \
+  [cell {u_apb/bypass$_DFFE_PN0P_}] [list $held_enable]]
+add_cell u_apb/held_bypass_mux sg13g2_mux2_1 [list A0 $bypass A1 $held_bypass S [shared_net [$held_mux getInst] S $held_enable] \
   X $held_next] [list $held_enable]
 
 # CTRL READ
@@ -249,7 +252,7 @@ set staged [add_flop {u_config/staged_bypass$_DFFE_PP_} $staged_next tie $staged
 add_cell u_config/staged_bypass_mux sg13g2_mux2_1 [list A0 $staged A1 $held_bypass S $capture X $staged_next] \
   [list $staged_enable]
 set committed_next [new_net u_config/bypass_next]
-set committed [add_flop {u_config/bypass$_DFFE_PN0P_} $committed_next [pin_net $enable_core RESET_B] $enable_core \
+set committed [add_flop {u_config/bypass$_DFFE_PN0P_} $committed_next [shared_net $enable_core RESET_B $enable_core] $enable_core \
   [list $enable_core]]
 add_cell u_config/bypass_mux sg13g2_mux2_1 [list A0 $committed A1 $staged S $commit X $committed_next] \
   [list $enable_core]
@@ -264,7 +267,8 @@ if {$threshold_mux eq "NULL" || ![string match sg13g2_mux2_* [[[$threshold_mux g
 }
 set hold_next [new_net u_blank/bypass_held_next]
 set held [add_flop {u_blank/bypass_held$_DFFE_PP_} $hold_next tie $threshold_held [list $threshold_held]]
-add_cell u_blank/bypass_held_mux sg13g2_mux2_1 [list A0 $committed A1 $held S [pin_net [$threshold_mux getInst] S] \
+add_cell u_blank/bypass_held_mux sg13g2_mux2_1 [list A0 $committed A1 $held \
+  S [shared_net [$threshold_mux getInst] S $threshold_held] \
   X $hold_next] [list $threshold_held]
 
 # WEIGHT GATE

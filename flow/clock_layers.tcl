@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/route_steps.tcl
 
 # CLOCK WIRES BY LAYER
 # The routed length of every clock net on each layer, from the final database. A clock net whose loads hold no
@@ -12,29 +13,22 @@ set clock_low_level [tcl::mathfunc::min {*}[lmap layer $clock_layers {
 }]]
 set clock_low [[[ord::get_db_tech] findRoutingLayer $clock_low_level] getName]
 
+# A clock net without a wire has no length to count, and is listed so that it is seen.
 set names {}
+set unwired {}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
     lappend names [$net getName]
+  } else {
+    lappend unwired "[$net getName] ([llength [$net getITerms]] pins)"
   }
 }
+puts "clock_layers: [llength $unwired] clock nets without a wire: [join $unwired {, }]"
 set report $run_dir/6_clock_layers.csv
 report_wire_length -net $names -detailed_route -verbose -file $report
-
-# A net drives registers when any of its pins is a register, gate or macro clock.
-proc drives_registers {name} {
-  foreach pin [get_pins -of_objects [get_nets $name]] {
-    if {[get_property $pin is_register_clock]} {
-      return 1
-    }
-  }
-  foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return 1
-    }
-  }
-  return 0
-}
 
 set totals [dict create]
 set outside {}
@@ -53,7 +47,7 @@ while {[gets $file line] >= 0} {
       set low_length [expr {$low_length + $length}]
     }
   }
-  if {$low_length > 20.0 && ![drives_registers $name]} {
+  if {$low_length > 20.0 && ![drives_registers [$block findNet $name]]} {
     lappend outside [list $name $low_length]
   }
 }

@@ -13,6 +13,70 @@ proc set_routing_rules {} {
   set_global_routing_layer_adjustment Metal4-$top_layer 0.15
 }
 
+# UPPER CLOCK NETS
+# The detailed router leaves a guide wherever that costs less than the vias up to the guide's layer and back, so
+# clock nets that drive no register took Metal2 and Metal3 between pins one or two GCells apart. These nets are
+# therefore routed on their own before any other, with the lowest clock layer as the bottom routing layer, so
+# that their pins are reached by via stacks. Every other net is held meanwhile as a special net without guides,
+# and gets both back afterwards. The detailed route then keeps these wires as it finds them. The step must end
+# its session, since the router keeps its own view of the design and would still see the held nets as special.
+# A net drives registers when any of its pins is a register, gate or macro clock, or a partition's clock pin.
+proc drives_registers {net} {
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin is_register_clock]} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc route_upper_clock_nets {} {
+  global clock_layers signal_layers run_dir
+  set held [dict create]
+  set upper 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK" && ![drives_registers $net]} {
+      incr upper
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    dict set held $net $guides
+    $net clearGuides
+    $net setSpecial
+  }
+  puts "route: $upper clock nets that drive no register routed first, [dict size $held] nets held"
+
+  set clock_levels [lmap layer $clock_layers {[[ord::get_db_tech] findLayer $layer] getRoutingLevel}]
+  set clock_bottom [[[ord::get_db_tech] findRoutingLayer [tcl::mathfunc::min {*}$clock_levels]] getName]
+  set upper_layers $clock_bottom-[lindex [split $signal_layers -] 1]
+  set_routing_layers -signal $upper_layers -clock $upper_layers
+  detailed_route -output_drc $run_dir/5_1_clock_drc.rpt -verbose 1 -droute_end_iter 10
+
+  dict for {net guides} $held {
+    $net clearSpecial
+    foreach item $guides {
+      lassign $item layer via_layer x_min y_min x_max y_max congested connected jumper
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
+      $guide setIsConnectedToTerm $connected
+      $guide setIsJumper $jumper
+    }
+  }
+  set_routing_rules
+}
+
 # ROUTING STAGES
 # One script at each level serves both routing stages: FLOW_ROUTE picks global routing, which starts from the
 # tree, or detailed routing, which starts from the global route. Returns the step.

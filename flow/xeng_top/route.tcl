@@ -90,6 +90,10 @@ if {$step eq "global"} {
   # half an hour. Slew and capacitance are repaired too, since the tree builder's clones of clock gates hang at
   # the end of their test-enable wires.
   global_route_and_repair {-congestion_iterations 10} 1 0.04
+
+  # UPPER CLOCK NETS
+  route_upper_clock_nets
+  write_db $run_dir/5_1_grt.odb
 } else {
   # DETAILED ROUTE
   # The route is held to 20 iterations (0 to 19), so that a route that does not converge ends and its markers

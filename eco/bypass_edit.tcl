@@ -77,9 +77,10 @@ proc add_cell {name master connections anchors} {
   return $inst
 }
 
-# A new cell driving a new net of its own.
+# A new gate driving a new net of its own, which takes the gate's name without _gate.
 proc add_gate {name master inputs anchors} {
   set output [new_net $name]
+  set name ${name}_gate
   set pin [expr {[string match sg13g2_mux2* $master] || [string match sg13g2_a21o_* $master]
     || [string match sg13g2_buf_* $master] || [string match sg13g2_and* $master] ? "X" : "Y"}]
   add_cell $name $master [concat $inputs [list $pin $output]] $anchors
@@ -128,46 +129,47 @@ proc shared_net {template pin anchor} {
   return [lindex $best 0]
 }
 
-# Whether a pin is a scan input, or a buffer input that leads to one (a hold buffer on a scan hop).
-proc leads_to_scan_input {iterm} {
-  if {[[$iterm getMTerm] getName] eq "SCD"} {
-    return 1
-  }
-  set inst [$iterm getInst]
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} {
-    return 0
-  }
-  foreach load [[pin_net $inst X] getITerms] {
-    if {[$load isInputSignal] && [leads_to_scan_input $load]} {
-      return 1
+# The scan inputs that a flop's output reaches directly or through buffers (hold buffers on a scan hop, or
+# fanout buffers that the output shares with its function).
+proc scan_inputs {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      lappend found $iterm
+    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend found {*}[scan_inputs [pin_net $inst X]]
     }
   }
-  return 0
+  return $found
 }
 
 # A scan flop that follows the given one on its chain, with its clock, scan enable and reset taken from it.
 # reset is a net, or "tie" for a flop without reset, which gets a tie cell of its own as the others have.
+# The next flop's scan input moves to the new flop's output, with the buffers that serve that hop alone, so a
+# buffer that also drives the old flop's functional loads keeps them.
 proc add_flop {name data reset after anchors} {
   set scan_out [pin_net $after Q]
-  set next {}
-  foreach iterm [$scan_out getITerms] {
-    if {[$iterm getInst] ne $after && [$iterm isInputSignal] && [leads_to_scan_input $iterm]} {
-      lappend next $iterm
-    }
-  }
+  set next [lsearch -all -inline -not -exact [scan_inputs $scan_out] [$after findITerm SCD]]
   if {[llength $next] != 1} {
     fail "[$after getName] does not lead to exactly one scan input"
   }
+  set cut [lindex $next 0]
+  while {[set hop [$cut getNet]] ne $scan_out && [loads $hop] == 1} {
+    set cut [[[$hop getFirstOutput] getInst] findITerm A]
+  }
   set q [new_net [regsub {\$.*} $name ""]]
   if {$reset eq "tie"} {
-    set reset [new_net ${name}_tie]
+    set reset [new_net ${name}_high]
     add_cell ${name}_tie sg13g2_tiehi [list L_HI $reset] $anchors
   }
-  set flop [add_cell $name sg13g2_sdfrbp_1 [list D $data Q $q RESET_B $reset SCD $scan_out \
-    CLK [shared_net $after CLK $after] SCE [shared_net $after SCE $after]] $anchors]
-  set next [lindex $next 0]
-  $next disconnect
-  $next connect $q
+  add_cell $name sg13g2_sdfrbp_1 [list D $data Q $q RESET_B $reset SCD $scan_out \
+    CLK [shared_net $after CLK $after] SCE [shared_net $after SCE $after]] $anchors
+  $cut disconnect
+  $cut connect $q
   return $q
 }
 
@@ -230,7 +232,7 @@ set read_frozen [pin_net $read_bit D]
 set read_iterm [$read_bit findITerm D]
 $read_iterm disconnect
 set read_next [new_net u_apb/bypass_read]
-add_cell u_apb/bypass_read sg13g2_a21o_1 [list A1 $control_selected A2 $bypass B1 $read_frozen X $read_next] \
+add_cell u_apb/bypass_read_gate sg13g2_a21o_1 [list A1 $control_selected A2 $bypass B1 $read_frozen X $read_next] \
   [list $read_bit]
 $read_iterm connect $read_next
 
@@ -292,7 +294,7 @@ foreach half {0 1} {
     set gate_iterm [$flop findITerm D]
     $gate_iterm disconnect
     set gate_next [new_net "u_blank/bypass_weight_$bit"]
-    add_cell "u_blank/bypass_weight_$bit" sg13g2_a21o_1 [list A1 $bypass_copy A2 $data_bit B1 $gate_frozen \
+    add_cell "u_blank/bypass_weight_${bit}_gate" sg13g2_a21o_1 [list A1 $bypass_copy A2 $data_bit B1 $gate_frozen \
       X $gate_next] [list $flop [cell "u_blank/data3\\\[$bit\\\]\$_DFF_P_"]]
     $gate_iterm connect $gate_next
   }

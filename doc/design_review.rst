@@ -5,8 +5,10 @@ Rows 1 to 13 are the findings of the design review of the plan, made before any 
 work and the plan alone. Rows 14 to 16 come from a second review of the fixed plan, row 17 from the top's first
 floorplans, rows 18 to 23 from a read of the signed-off layouts and their reports, rows 24 and 25 from the release
 run, row 26 from the release 1.0 run, rows 27 to 31 from the work on release 1.1, and rows 32 to 34 from its first
-and second candidate builds. Each row of 27 to 34 names the release 1.1 run where it covers the fix. The fixes of
-rows 1 to 16 are in the Hokiva-XENG plan or the Hokiva-XENG interface.
+and second candidate builds. Each row of 27 to 34 names the release 1.1 run where it covers the fix. Rows 35 to 37
+come from the review of the blanking bypass, made from the statement of work, the plan, the interface and the RTL
+that the change touches. The fixes of rows 1 to 16 and 35 to 37 are in the Hokiva-XENG plan or the Hokiva-XENG
+interface.
 
 The last column names the test, check or run record that covers each fix. Where a check was never run, the row
 says so.
@@ -353,3 +355,36 @@ says so.
        parasitics, routing, slack, electrical and antenna groups passed. In the release 1.1 run the top's ECO
        moved the same load, neither kit-update ECO found one, and the parasitics group passed at the top, frozen
        and after the ECO. A partition's ECO has no such step
+   * - 35
+     - Bypass 0 for block-set n and 1 for n+1, with word 0 of n+1 accepted the cycle after word 383 of n
+       (sample_valid held high). The block-set hold loads while word 0 is in stage 1, and the weight gate of
+       stage 3 reads it a cycle later, when word 383 is there, so word 383 (channel 2, sample 15, inputs 28 to 31)
+       would leave unblanked. The reverse switch would blank it.
+     - high
+     - Each word takes the bypass of its own block-set: the held bypass is taken with the word at stage 2, where
+       THRESHOLD is taken, and carried with it to the weight gate (bypass3).
+     - bench run +test=bypass of the bypass revision (`make bench-bypass`): four pairs of back-to-back
+       block-sets switched both ways, word 0 taken the cycle after word 383, word 383 and word 0 full-scale
+       outliers whose blanking the bench counts, every total checked against the bench's model. A copy of the
+       RTL whose word 383 took the new hold failed this run
+   * - 36
+     - The first plan promised that every total after bypass returns to 0 equals a run without bypass. An
+       integration of 16 block-sets with bypass in block-sets 2 and 3, dumped after bypass has returned to 0,
+       still holds their unblanked samples, so a testbench written from that sentence fails on correct RTL.
+     - medium
+     - The interface states the rule exactly: tracker states equal those of a run without bypass at every point,
+       an integration holds the unblanked samples of exactly its bypassed block-sets, and every integration that
+       starts at or after the block-set where bypass returns to 0 equals the run without bypass.
+     - bench run +test=model of the bypass revision: the model's bypass case (bypass in block-sets 3 to 5 of 8,
+       integrations of 2) is run, then run again after rst_n without bypass; the design's integration 3 equals
+       the second run and integrations 1 and 2 differ from it. The model's own test also checks tracker states
+   * - 37
+     - The patched RTL synthesized with the frozen settings holds sg13g2_buf_1 and sg13g2_inv_1, as the frozen
+       synthesis did, which made sign-off's size and equivalence groups fail for the kit-update ECO until its
+       reference was swapped.
+     - medium
+     - The patched synthesis passes through the kit update's banned-cell swap before it serves as the bypass
+       ECO's equivalence reference.
+     - the bypass candidate build (runs/bypass_candidate.rst): sign-off's equivalence group against the swapped
+       reference (6 of 6), and `make bypass-banned`, which finds 507 sg13g2_buf_1 and 957 sg13g2_inv_1 in the
+       patched synthesis, none in the reference, and none in the ECO's database or netlist

@@ -234,6 +234,28 @@ the top's: setup +0.161 ns, hold +0.036 ns, 261.7 mW, IR drop 0.13%, clock inser
 skew on clk. Flat timing across both levels after the ECO leaves +0.052 ns of setup at slow in func mode, on a
 path inside a partition, and +0.036 ns of hold at fast.
 
+Bypass revision
+---------------
+
+The bypass revision adds CTRL bit 1, bypass, with which an observation is correlated without blanking while the
+trackers keep stepping (Hokiva-XENG interface, section Bypass revision). It is made by a functional ECO on the
+top's layout after the kit update and uses the partition's kit-update views unchanged. Outline, pins, ports,
+macros and every cell of the kit-updated top stay where they are; the ECO adds six scan flip-flops and a few dozen
+gates, buffers and diodes beside them and routes only their nets again. The chip's floorplan, pin access and
+supply joins therefore carry over from the kit-update views.
+
+=====================================  ===========================================================
+Folder                                 Contents
+=====================================  ===========================================================
+build/views/bypass/xeng_top/           GDS, abstract LEF, Liberty per corner, netlist, SPEF, SDC
+build/views/kit_update/xeng_part/      the partition, the same as for the kit-update top
+=====================================  ===========================================================
+
+`make views-bypass` writes them. Chip integration takes either the kit-update views or the bypass views of the
+top, never a mix, with the partition's kit-update views in both cases. The two differ only inside the block: the
+bypass top's chains 0 and 3 are 4 and 2 flip-flops longer (932 and 126), and its Liberty and SPEF follow the added
+cells. Software tells the revisions apart by writing 3 to CTRL and reading it back (1 without bypass, 3 with it).
+
 Open items
 ----------
 

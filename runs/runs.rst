@@ -89,6 +89,10 @@ release 1.1, partition     xeng_part, base     sign-off        +0.166    n/a    
 release 1.1, part. kit     xeng_part, kit      sign-off        +0.052    n/a      +0.056  0         0      n/a
 release 1.1, top           xeng_top, base      sign-off        +0.073    n/a      +0.045  0         0      n/a
 release 1.1, top kit       xeng_top, kit       sign-off        +0.161    n/a      +0.036  0         0      n/a
+clock layers, attempt 3    xeng_top, base      final           +0.07     0.00     +0.04   0         0      n/a
+bypass, first edit         xeng_top, bypass    ECO round 2     +0.161    n/a      +0.036  n/a       0      n/a
+bypass, second edit        xeng_top, bypass    sign-off        n/a       n/a      n/a     n/a       0      n/a
+bypass candidate           xeng_top, bypass    sign-off        +0.161    n/a      +0.038  n/a       0      440,941
 =========================  ==================  ==============  ========  =======  ======  ========  =====  =========
 
 The sign-off rows give sign-off's own worst slacks over both modes and the three corners, with its max-RC
@@ -107,8 +111,9 @@ whole `make signoff` from a fresh clone), release_1_0_first.rst (the antenna ECO
 clone, the first uninterrupted `make signoff` with the release bars, whose kit-update top stopped, and the trials
 of its fixes), release_1_0.rst (the run that gave release 1.0), release_1_1.rst (the first candidate run of the
 release 1.1 flow), release_1_1_second.rst (the second candidate build, with the views' derated checks, the
-diodes beside far gates and the open net in extraction) and release_1_1_release.rst (the run that gave release
-1.1). history.rst holds the project's history up to release 1.0: the RTL freeze, the release 1.0
+diodes beside far gates and the open net in extraction), release_1_1_release.rst (the run that gave release
+1.1), clock_layers.rst (three attempts at the top's clock nets below their layer range) and
+bypass_candidate.rst (the bypass ECO built and judged on release 1.1's kit-updated top). history.rst holds the project's history up to release 1.0: the RTL freeze, the release 1.0
 run and its antenna ECO stage, the weaknesses that release 1.1 addresses and the mutants that survived.
 
 The pictures xeng_part_placed.png and xeng_top_placed.png are drawn by `make pictures` (flow/layout_picture.py)

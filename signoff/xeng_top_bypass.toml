@@ -19,6 +19,9 @@ start = "build/kit_update/xeng_top/6_final.odb"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
 reason = "the bypass is added by ECO on the kit-updated layout, whose cells, ports, pins and outline stay where they are"
 
+# The edit adds 42 cells and routes their 117 nets again. Repair may add a few buffers, and the antenna passes
+# and the router's access repairs route some neighbouring nets again (70 in the candidate build), so the bounds
+# leave room for those and no more.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -33,11 +36,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 80
+max = 50
 
 [[goal]]
 figure = "nets_rerouted"
-max = 150
+max = 250
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -26,43 +26,51 @@ gives the partition's views the derated input checks and the clock slew that the
 kit-update ECO on flat timing, models clock wires on the layers that they take, and mends loads that
 extraction leaves open (doc/design_review.rst, rows 27 to 34).
 
+Release 1.2 is in work and not yet made. It adds the bypass revision, CTRL bit 1 with which an observation is
+correlated without blanking while the trackers keep stepping (doc/interface.rst, section Bypass revision), as a
+functional ECO on the kit-updated top, and routes the top's upper clock nets ahead of the rest so that they keep
+to their layers. The bypass ECO has been built and judged once, on release 1.1's kit-updated top
+(runs/bypass_candidate.rst); its figures stand in the column Bypass candidate below. The release run that makes
+release 1.2 has not been made.
+
 signoff/pending holds a row for each open item, with its figure and cause. Every run is listed in runs/runs.rst,
 and runs/history.rst tells the project's history up to release 1.0.
 
 ## Targets
 
 Where a cell holds two figures, the first is the frozen design's and the second the one after the kit-update ECO.
-Figures come from the release runs (runs/release_1_0.rst, runs/release_1_1_release.rst).
+Figures come from the release runs (runs/release_1_0.rst, runs/release_1_1_release.rst). The column Bypass
+candidate gives the top after the bypass ECO on release 1.1's kit-updated top (runs/bypass_candidate.rst).
 
-| Target | Limit | Release 1.0 | Release 1.1 | Check |
-|---|---|---|---|---|
-| Lanes per partition | 6 or 8, nearest 15,000 instances | 6 (25,316 cells less buffers, 27,760 at 8) | same RTL | runs/lane_count.rst |
-| Throughput, vector_cycles x lanes | at most 144 | 24 x 6 = 144 | 24 x 6 = 144 | `make bench-top`, test=workload |
-| One-block-set integrations | paced by the dump port | 1,728 cycles a block-set | 1,728 cycles | `make bench-top`, test=lengths |
-| Line and branch coverage | 90% each | top 100% and 99.6%, partition 100% and 98.9% | the same | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 95%, top 26 of 30 and 18 of 20 | the same | sign-off mutants |
-| Partition sign-off, both modes | SIGNOFF PASS | PASS, 30 groups; PASS, 31 groups | PASS, 30 groups; PASS, 31 groups | `make signoff` |
-| Partition setup / hold | at least 0 | +0.181 / +0.018 ns; +0.058 / +0.032 ns | +0.166 / +0.027 ns; +0.052 / +0.056 ns | sign-off |
-| Partition power, static IR drop | IR drop 0.5% of the 2% | 53.5 mW, 0.11%; 54.7 mW, 0.11% | 53.4 mW, 0.11%; 54.7 mW, 0.11% | sign-off |
-| Partition DRC, LVS, antennas | clean | 0 markers, pass, 0; the same | the same | sign-off |
-| Top sign-off, both modes | SIGNOFF PASS | PASS, 31 groups; PASS, 32 groups | PASS, 31 groups; PASS, 32 groups | `make signoff` |
-| Top setup / hold | at least 0 | +0.108 / +0.045 ns; +0.027 / +0.035 ns | +0.073 / +0.045 ns; +0.161 / +0.036 ns | sign-off |
-| Top power, static IR drop | IR drop 1.5% of the 2% | 257.3 mW, 0.13%; 263.1 mW, 0.14% | 255.8 mW, 0.12%; 261.7 mW, 0.13% | sign-off |
-| Top DRC, LVS, antennas | clean | 0 markers, pass, 0; the same | the same | sign-off |
-| Antennas, stricter diode count | no gate over 200 | 0 at both levels, top after the antenna ECO stage; the same | 0 at both levels; the same | `make antenna-part`, `make antenna-top`, `kit-` twins |
-| Partition flat timing, setup / hold | no negative slack | +0.466 / +0.027 ns; +0.058 / +0.032 ns | +0.437 / +0.026 ns; +0.052 / +0.056 ns | `make flat-timing-part` |
-| Flat timing across both levels | no negative slack | +0.282 / +0.037 ns; +0.001 / +0.035 ns | +0.251 / +0.039 ns; +0.052 / +0.036 ns | `make flat-timing` |
-| Partition insertion and skew | insertion at most 5.1 ns | 2.737 ns, 0.183 ns; 2.864 ns, 0.235 ns | 2.743 ns, 0.256 ns; 2.868 ns, 0.345 ns | `make clock-tree-part` |
-| Top clock tree, clk | insertion at most 4.5 ns (5.1 ns with the partition) | 3.701 ns, skew 0.587 ns; 3.862 ns, skew 0.653 ns | 3.739 ns, skew 0.595 ns; 3.920 ns, skew 0.673 ns | `make clock-tree` |
-| Hold buffers, chip | under 10% of cell area | 0.57%; 0.57% | 0.51%; 0.55% | `make clock-tree-part`, `make clock-tree` |
-| Top tree stage against global route | within 0.1 ns | 0.59 ns | 0.02 ns (-0.03 against -0.01 ns) | flow logs |
-| Top clock wire below its range | clock range Metal4 to TopMetal1 | 155 nets over 20 um below the then Metal5 range, up to 1,474 um | 21 nets with 20 to 54 um at their pins (open) | `make clock-layers-top` |
-| Scan shift | every chain shifts | 20 chains; the same | 20 chains; the same | `make scan-shift-part`, `make scan-shift-top` |
-| Four-state reset | no control output unknown after reset | pass; pass | pass; pass | `make reset-x` |
-| Idle standard-cell power | at most 15% of full load | 4.3%; 4.3% | 4.4% (11.5 of 263.7 mW); 4.3% (11.7 of 270.6 mW) | `make idle-power` |
-| Floorplan check, final layouts | as planned; after the ECO, every macro and pin as frozen | every item at both levels; the same | every item at both levels; the same | `make check-final` |
-| Die aspect, channels, starting utilization | 1.6:1, at most 40 um, 52% | 1.600, 39.90 um, 52.2% | unchanged | `make check-top`, `make check-part` |
-| Clock-path slew | only where the SDC limits it | does not apply | does not apply | constraints/ |
+| Target | Limit | Release 1.0 | Release 1.1 | Bypass candidate | Check |
+|---|---|---|---|---|---|
+| Lanes per partition | 6 or 8, nearest 15,000 instances | 6 (25,316 cells less buffers, 27,760 at 8) | same RTL | same RTL with the bypass patch | runs/lane_count.rst |
+| Throughput, vector_cycles x lanes | at most 144 | 24 x 6 = 144 | 24 x 6 = 144 | 24 x 6 = 144 | `make bench-top`, test=workload |
+| One-block-set integrations | paced by the dump port | 1,728 cycles a block-set | 1,728 cycles | 1,728 cycles | `make bench-top`, test=lengths |
+| Line and branch coverage | 90% each | top 100% and 99.6%, partition 100% and 98.9% | the same | top 100% and 99.6% | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 95%, top 26 of 30 and 18 of 20 | the same | top 26 of 30 and 18 of 20 | sign-off mutants |
+| Partition sign-off, both modes | SIGNOFF PASS | PASS, 30 groups; PASS, 31 groups | PASS, 30 groups; PASS, 31 groups | the kit-update partition | `make signoff` |
+| Partition setup / hold | at least 0 | +0.181 / +0.018 ns; +0.058 / +0.032 ns | +0.166 / +0.027 ns; +0.052 / +0.056 ns | the same | sign-off |
+| Partition power, static IR drop | IR drop 0.5% of the 2% | 53.5 mW, 0.11%; 54.7 mW, 0.11% | 53.4 mW, 0.11%; 54.7 mW, 0.11% | the same | sign-off |
+| Partition DRC, LVS, antennas | clean | 0 markers, pass, 0; the same | the same | the same | sign-off |
+| Top sign-off, both modes | SIGNOFF PASS | PASS, 31 groups; PASS, 32 groups | PASS, 31 groups; PASS, 32 groups | FAIL, 30 of 32 groups: goals (nets_rerouted 187 against a first bound of 150, now 250) and record (no row yet) | `make signoff` |
+| Top setup / hold | at least 0 | +0.108 / +0.045 ns; +0.027 / +0.035 ns | +0.073 / +0.045 ns; +0.161 / +0.036 ns | +0.161 / +0.038 ns | sign-off |
+| Top power, static IR drop | IR drop 1.5% of the 2% | 257.3 mW, 0.13%; 263.1 mW, 0.14% | 255.8 mW, 0.12%; 261.7 mW, 0.13% | 261.7 mW, 0.13% | sign-off |
+| Top DRC, LVS, antennas | clean | 0 markers, pass, 0; the same | the same | 0 markers, pass, 0 | sign-off |
+| Antennas, stricter diode count | no gate over 200 | 0 at both levels, top after the antenna ECO stage; the same | 0 at both levels; the same | ANTENNA_DEV | `make antenna-part`, `make antenna-top`, `kit-` twins |
+| Partition flat timing, setup / hold | no negative slack | +0.466 / +0.027 ns; +0.058 / +0.032 ns | +0.437 / +0.026 ns; +0.052 / +0.056 ns | the kit-update partition | `make flat-timing-part` |
+| Flat timing across both levels | no negative slack | +0.282 / +0.037 ns; +0.001 / +0.035 ns | +0.251 / +0.039 ns; +0.052 / +0.036 ns | +0.052 / +0.038 ns | `make flat-timing` |
+| Partition insertion and skew | insertion at most 5.1 ns | 2.737 ns, 0.183 ns; 2.864 ns, 0.235 ns | 2.743 ns, 0.256 ns; 2.868 ns, 0.345 ns | the kit-update partition | `make clock-tree-part` |
+| Top clock tree, clk | insertion at most 4.5 ns (5.1 ns with the partition) | 3.701 ns, skew 0.587 ns; 3.862 ns, skew 0.653 ns | 3.739 ns, skew 0.595 ns; 3.920 ns, skew 0.673 ns | 3.920 ns, skew 0.676 ns | `make clock-tree` |
+| Hold buffers, chip | under 10% of cell area | 0.57%; 0.57% | 0.51%; 0.55% | 0.55% | `make clock-tree-part`, `make clock-tree` |
+| Top tree stage against global route | within 0.1 ns | 0.59 ns | 0.02 ns (-0.03 against -0.01 ns) | does not apply | flow logs |
+| Top clock wire below its range | clock range Metal4 to TopMetal1 | 155 nets over 20 um below the then Metal5 range, up to 1,474 um | 21 nets with 20 to 54 um at their pins (open) | 21 nets, as release 1.1 | `make clock-layers-top` |
+| Scan shift | every chain shifts | 20 chains; the same | 20 chains; the same | 20 chains, 4 and 2 flops more in chains 0 and 3 | `make scan-shift-part`, `make scan-shift-top` |
+| Four-state reset | no control output unknown after reset | pass; pass | pass; pass | pass on the patched RTL and the netlist | `make reset-x` |
+| Idle standard-cell power | at most 15% of full load | 4.3%; 4.3% | 4.4% (11.5 of 263.7 mW); 4.3% (11.7 of 270.6 mW) | 4.3% (11.7 of 270.6 mW) | `make idle-power` |
+| Floorplan check, final layouts | as planned; after the ECO, every macro and pin as frozen | every item at both levels; the same | every item at both levels; the same | every item (68) | `make check-final` |
+| Die aspect, channels, starting utilization | 1.6:1, at most 40 um, 52% | 1.600, 39.90 um, 52.2% | unchanged | unchanged | `make check-top`, `make check-part` |
+| Clock-path slew | only where the SDC limits it | does not apply | does not apply | does not apply | constraints/ |
 
 ## Building and testing
 
@@ -72,13 +80,14 @@ The test command, which CI runs through .ci/run, is:
 
 It checks that LANES accepts only 6 and 8, runs the reference model's self-checks, and holds the kit update's
 derived views to the kit's (`kit-views-test`, with its self-test). It then runs `signoff run --only
-lock,design,bench,coverage` and the mutants at both levels, beside the flow. The flow takes the partition through
+lock,design,bench,coverage` and the mutants at both levels and on the bypass revision's patched sources, beside
+the flow. The flow takes the partition through
 synthesis and global placement, whose stages stop on an unconstrained endpoint, a constraint that matches nothing,
 an illegal macro or an unconnected supply, and synthesizes the top. Last, `signoff run --early` judges both levels,
 and flow/check_floorplan.tcl holds the placed partition to the floorplan and scan targets.
 
 `make signoff` rebuilds both levels to GDS with their hand-off views, frozen and after the kit-update ECO, and
-judges them. Four branches run side by side:
+the top after the bypass ECO, and judges them. Five branches run side by side:
 
 - The partition: `signoff run signoff/xeng_part.toml`, scan shift, flat timing, clock tree and the stricter
   antenna check.
@@ -88,6 +97,9 @@ judges them. Four branches run side by side:
   own checks as `kit-*` targets (eco/kit_checks.mk).
 - The top after the kit-update ECO: its own sign-off configuration, the `kit-*` checks and `kit-banned`, which
   fails on any banned cell in an ECO database or netlist.
+- The top after the bypass ECO: signoff/xeng_top_bypass.toml and the same checks as `bypass-*` targets
+  (eco/bypass.mk), the four-state reset also on the patched RTL, and `bypass-banned` also on the equivalence
+  reference.
 
 Each own check has a self-test that must see it fail on a bad input that it derives. `make signoff
 SIGNOFF_FLAGS=--release` gives each sign-off run the release bars. With eight flow threads the release 1.1 run
@@ -97,10 +109,13 @@ took 3 h 25 min: the partition's views after 38 minutes, the top's after 1 h 29 
 The flow stages are `make place-part`, `cts-part`, `grt-part`, `route-part`, `eco-part`, `final-part`,
 `gds-part` and `abstract-part`, and the same with `-top` for the top. Each is hashed and runs again only when its
 inputs' contents change. The kit-update ECO has `make kit-views`, `kit-eco-part` and `kit-eco-top`, and `make
-kit-time-frozen` times the frozen layouts on the derived rules. `make views` writes the hand-off views of both
-levels (GDS, abstract LEF, Liberty, netlist, SPEF and SDC) to build/views. `make clock-layers-top` reports the
-top's clock wire by layer and the clock nets that leave their layer range, and `make pictures-gds` draws the
-picture above.
+kit-time-frozen` times the frozen layouts on the derived rules. The bypass ECO has `make bypass-source` (the
+patched copy of rtl/, tb/ and model/ in build/bypass/source), `bench-bypass`, `mutants-bypass`, `bypass-synth`
+(its equivalence reference), `bypass-eco` (ECO rounds, final, GDS and timing views in build/bypass/xeng_top),
+`views-bypass` and `bypass-checks`; `make bypass-diff` writes eco/bypass.patch again from an edited copy. `make
+views` writes the hand-off views of both levels (GDS, abstract LEF, Liberty, netlist, SPEF and SDC) to
+build/views. `make clock-layers-top` reports the top's clock wire by layer and the clock nets that leave their
+layer range, and `make pictures-gds` draws the picture above.
 
 Tools: the project needs the installed `signoff` command, which is its sign-off, together with
 OpenROAD-flow-scripts ($FLOW_HOME), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3
@@ -115,7 +130,7 @@ repository.
 | model/ | the Python reference model and its self-checks |
 | constraints/ | one SDC a level, modes func and shift |
 | flow/ | synthesis settings and the OpenROAD stages, by level |
-| eco/ | the kit update's derived views, ECO stages and checks |
+| eco/ | the kit update's derived views, ECO stages and checks, and the bypass ECO's patch, script and checks |
 | designs/, signoff/ | the sign-off configurations, the locked limits and signoff/pending, a row for each miss |
 | checks/ | the project's own sign-off scripts |
 | tests/ | the LANES check and the cases of the own checks |
@@ -126,13 +141,21 @@ repository.
 signoff/pending holds each open item with its figure and cause, and the release 1.1 run record lists what was
 not checked.
 
-- 21 top clock nets keep 20 to 54 um on Metal2 and Metal3 at their pins, below their Metal4 to TopMetal1 range.
+- Release 1.2 has not been made. The bypass ECO has been judged only on release 1.1's kit-updated top, and the
+  new top route only from release 1.1's tree to the final top; neither has run through the kit-update ECO.
+- In release 1.1, 21 top clock nets keep 20 to 54 um on Metal2 and Metal3 at their pins, below their Metal4 to
+  TopMetal1 range. The top route now routes them first; a trial left one net at 42 um, which the top's ECO route
+  moved down (runs/clock_layers.rst, three attempts).
+- The bypass bench cannot see the core's bypass between a reset and the reload of the configuration, since
+  sample_ready stays low then, nor a transfer that commits bypass apart from the other fields. A second mutant
+  draw (seed 2) left a LENGTH change between values that differ in bit 3 in mid-integration untested.
 - A partition's ECO reads no extraction and has no step for loads that extraction leaves open.
 - Flat margins after the kit update stand within 2 ps of their aims: setup +0.052 ns inside the partitions,
   hold +0.036 ns.
 - The floorplan check shares its synchronizer search with the scan stitcher, so it would miss what the stitcher
-  misses (a synchronizer behind logic), and on the ECO it reads the kit's Liberty. Scan shift and four-state reset simulate the kit's cell models, banned cells included; the
-  banned-cell check finds none of those in the ECO netlists.
+  misses (a synchronizer behind logic), and on the ECO it reads the kit's Liberty. Scan shift and four-state
+  reset simulate the kit's cell models, banned cells included; the banned-cell check finds none of those in the
+  ECO netlists.
 - The hand-off Liberty views have no pg_pin, and their area is the cells' and macros'. The kit's extra DRC
   rules are left out at both levels.
 - The stricter antenna check fails every marker, without sign-off's allowance up to 220. Diodes beside far

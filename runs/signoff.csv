@@ -60,6 +60,26 @@ xeng_top,setup_slack_ns,0.073465
 xeng_top,synth_cells,13871
 xeng_top,timed_endpoints,14756
 xeng_top,wire_length_um,2.24985e+06
+xeng_top_bypass,bench_idle_end_ns,280213
+xeng_top_bypass,bench_idle_start_ns,246173
+xeng_top_bypass,bench_lanes,6
+xeng_top_bypass,bench_length1_blockset_cycles,1728
+xeng_top_bypass,bench_load_end_ns,191207
+xeng_top_bypass,bench_load_start_ns,34350.6
+xeng_top_bypass,bench_vector_cycles,24
+xeng_top_bypass,cell_area_um2,440941
+xeng_top_bypass,core_area_um2,1.17647e+07
+xeng_top_bypass,die_area_um2,1.19197e+07
+xeng_top_bypass,excepted_endpoints,876
+xeng_top_bypass,exceptions,9
+xeng_top_bypass,hold_slack_ns,0.037583
+xeng_top_bypass,max_delays_ns,8
+xeng_top_bypass,period_ns,8.51
+xeng_top_bypass,power_mw,261.743
+xeng_top_bypass,setup_slack_ns,0.161321
+xeng_top_bypass,synth_cells,13909
+xeng_top_bypass,timed_endpoints,14786
+xeng_top_bypass,wire_length_um,2.26998e+06
 xeng_top_kit_update,bench_idle_end_ns,280213
 xeng_top_kit_update,bench_idle_start_ns,246173
 xeng_top_kit_update,bench_lanes,6

@@ -57,7 +57,7 @@ candidate gives the top after the bypass ECO on release 1.1's kit-updated top (r
 | Top setup / hold | at least 0 | +0.108 / +0.045 ns; +0.027 / +0.035 ns | +0.073 / +0.045 ns; +0.161 / +0.036 ns | +0.161 / +0.038 ns | sign-off |
 | Top power, static IR drop | IR drop 1.5% of the 2% | 257.3 mW, 0.13%; 263.1 mW, 0.14% | 255.8 mW, 0.12%; 261.7 mW, 0.13% | 261.7 mW, 0.13% | sign-off |
 | Top DRC, LVS, antennas | clean | 0 markers, pass, 0; the same | the same | 0 markers, pass, 0 | sign-off |
-| Antennas, stricter diode count | no gate over 200 | 0 at both levels, top after the antenna ECO stage; the same | 0 at both levels; the same | ANTENNA_DEV | `make antenna-part`, `make antenna-top`, `kit-` twins |
+| Antennas, stricter diode count | no gate over 200 | 0 at both levels, top after the antenna ECO stage; the same | 0 at both levels; the same | 0 at the top | `make antenna-part`, `make antenna-top`, `kit-` twins |
 | Partition flat timing, setup / hold | no negative slack | +0.466 / +0.027 ns; +0.058 / +0.032 ns | +0.437 / +0.026 ns; +0.052 / +0.056 ns | the kit-update partition | `make flat-timing-part` |
 | Flat timing across both levels | no negative slack | +0.282 / +0.037 ns; +0.001 / +0.035 ns | +0.251 / +0.039 ns; +0.052 / +0.036 ns | +0.052 / +0.038 ns | `make flat-timing` |
 | Partition insertion and skew | insertion at most 5.1 ns | 2.737 ns, 0.183 ns; 2.864 ns, 0.235 ns | 2.743 ns, 0.256 ns; 2.868 ns, 0.345 ns | the kit-update partition | `make clock-tree-part` |

@@ -76,7 +76,9 @@ the antenna passes and the router's repairs took 70 more. The bound is now 250, 
 against the 42 that the edit needs (sign-off counts no diode there). The rows of xeng_top_bypass in
 runs/signoff.csv were then written by `signoff run signoff/xeng_top_bypass.toml --only
 bench,size,placement,sdc,constrained,exceptions,slack,power,routing --record` on the candidate (20 figures, all
-nine groups passed), so the release run's record group compares with the candidate.
+nine groups passed), so the release run's record group compares with the candidate. With the new bounds,
+`--only frozen,goals` passed the five goals of the ECO (the two locked goals need the bench and placement
+groups, which that run left out).
 
 =====================================  ==============================  ==============================
 Figure                                 Kit-updated top (release 1.1)   Bypass candidate

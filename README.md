@@ -27,9 +27,9 @@ kit-update ECO on flat timing, models clock wires on the layers that they take, 
 extraction leaves open (doc/design_review.rst, rows 27 to 34).
 
 Release 1.2 is in work and not yet made. It adds the bypass revision, CTRL bit 1 with which an observation is
-correlated without blanking while the trackers keep stepping (doc/interface.rst, section Bypass revision), as a
-functional ECO on the kit-updated top, and routes the top's upper clock nets ahead of the rest so that they keep
-to their layers. The bypass ECO has been built and judged once, on release 1.1's kit-updated top
+correlated without blanking while the trackers keep stepping (Hokiva-XENG interface, section Bypass revision), as a
+functional ECO on the kit-updated top, and routes the top's upper clock nets ahead of the rest so that they keep to
+their layers. The bypass ECO has been built and judged once, on release 1.1's kit-updated top
 (runs/bypass_candidate.rst); its figures stand in the column Bypass candidate below. The release run that makes
 release 1.2 has not been made.
 

@@ -98,7 +98,8 @@ proc root_net {net} {
 
 # The net that the given pin of the template cell has, or, where that net has its fanout limit, the nearest
 # such net of a cell within 150 um that comes from the same root and has room. Where none has, the net is
-# taken all the same and the repair round buffers it.
+# taken all the same: repair cannot buffer a net whose other loads are all start cells, so the fanout miss then
+# stops the final stage's limit check.
 proc shared_net {template pin anchor} {
   global max_fanout
   set net [pin_net $template $pin]
@@ -123,7 +124,7 @@ proc shared_net {template pin anchor} {
     }
   }
   if {$best eq {}} {
-    utl::warn FLW 304 "bypass: no net of the root of [$net getName] within 150 um has room, repair buffers it"
+    utl::warn FLW 304 "bypass: no net of the root of [$net getName] within 150 um has room for another load"
     return $net
   }
   return [lindex $best 0]

@@ -8,10 +8,8 @@ source flow/route_steps.tcl
 set ::clock_tree_built 1
 open_stage 6_final
 set block [ord::get_db_block]
-set clock_low_level [tcl::mathfunc::min {*}[lmap layer $clock_layers {
-  [[ord::get_db_tech] findLayer $layer] getRoutingLevel
-}]]
-set clock_low [[[ord::get_db_tech] findRoutingLayer $clock_low_level] getName]
+set clock_low [clock_bottom_layer]
+set clock_low_level [[[ord::get_db_tech] findLayer $clock_low] getRoutingLevel]
 
 # A clock net without a wire has no length to count, and is listed so that it is seen.
 set names {}

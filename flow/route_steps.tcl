@@ -2,24 +2,22 @@
 # Metal2 and Metal3 carry most pin access and keep more in reserve. Clock nets keep to the level's clock layers
 # and those above them, but the global router holds a clock net to that range only while none of its loads is a
 # register, gate or macro clock pin.
-proc set_routing_rules {} {
-  global signal_layers clock_layers
-  set top_layer [lindex [split $signal_layers -] 1]
+proc clock_bottom_layer {} {
+  global clock_layers
   set clock_levels [lmap layer $clock_layers {[[ord::get_db_tech] findLayer $layer] getRoutingLevel}]
-  set clock_bottom [[[ord::get_db_tech] findRoutingLayer [tcl::mathfunc::min {*}$clock_levels]] getName]
-  set_routing_layers -signal $signal_layers -clock $clock_bottom-$top_layer
+  return [[[ord::get_db_tech] findRoutingLayer [tcl::mathfunc::min {*}$clock_levels]] getName]
+}
+
+proc set_routing_rules {} {
+  global signal_layers
+  set top_layer [lindex [split $signal_layers -] 1]
+  set_routing_layers -signal $signal_layers -clock [clock_bottom_layer]-$top_layer
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4-$top_layer 0.15
 }
 
 # UPPER CLOCK NETS
-# The detailed router leaves a guide wherever that costs less than the vias up to the guide's layer and back, so
-# clock nets that drive no register took Metal2 and Metal3 between pins one or two GCells apart. These nets are
-# therefore routed on their own before any other, with the lowest clock layer as the bottom routing layer, so
-# that their pins are reached by via stacks. Every other net is held meanwhile as a special net without guides,
-# and gets both back afterwards. The detailed route then keeps these wires as it finds them. The step must end
-# its session, since the router keeps its own view of the design and would still see the held nets as special.
 # A net drives registers when any of its pins is a register, gate or macro clock, or a partition's clock pin.
 proc drives_registers {net} {
   foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
@@ -35,8 +33,14 @@ proc drives_registers {net} {
   return 0
 }
 
+# The detailed router leaves a guide wherever that costs less than the vias up to the guide's layer and back, so
+# clock nets that drive no register took Metal2 and Metal3 between pins one or two GCells apart. These nets are
+# therefore routed on their own before any other, with the lowest clock layer as the bottom routing layer, so
+# that their pins are reached by via stacks. Every other net is held meanwhile as a special net without guides,
+# and gets both back afterwards. The detailed route then keeps these wires as it finds them. The step must end
+# its session, since the router keeps its own view of the design and would still see the held nets as special.
 proc route_upper_clock_nets {} {
-  global clock_layers signal_layers run_dir
+  global signal_layers run_dir
   set held [dict create]
   set upper 0
   foreach net [[ord::get_db_block] getNets] {
@@ -59,9 +63,7 @@ proc route_upper_clock_nets {} {
   }
   puts "route: $upper clock nets that drive no register routed first, [dict size $held] nets held"
 
-  set clock_levels [lmap layer $clock_layers {[[ord::get_db_tech] findLayer $layer] getRoutingLevel}]
-  set clock_bottom [[[ord::get_db_tech] findRoutingLayer [tcl::mathfunc::min {*}$clock_levels]] getName]
-  set upper_layers $clock_bottom-[lindex [split $signal_layers -] 1]
+  set upper_layers [clock_bottom_layer]-[lindex [split $signal_layers -] 1]
   set_routing_layers -signal $upper_layers -clock $upper_layers
   detailed_route -output_drc $run_dir/5_1_clock_drc.rpt -verbose 1 -droute_end_iter 10
 

@@ -66,4 +66,5 @@ The item therefore stays open in signoff/pending with that figure. The kit-updat
 have not been run yet; they may move more upper clock wire down where their routes rip it up.
 
 Two clock nets have no wire (u_dump_gate/net14662 and u_pack_gate/delaynet_2_clk, GRT-0239) and were left out
-of the per-net report without a word. The check now lists clock nets without a wire.
+of the per-net report without a word. The check now lists clock nets without a wire; on the trial's final top
+it lists these two, each with a single pin.

@@ -70,7 +70,8 @@ says so.
      - medium
      - A write of 0 returns pslverr and changes nothing. The length is latched at each integration's first
        block-set, the end is taken on count >= N - 1, and an assertion holds the count at or below 4,080.
-     - test=lengths (N = 1, 2, 255 with full-scale samples, a length change in mid-integration, a write of 0)
+     - test=lengths (N = 1, 2, 255 with full-scale samples, a length change in mid-integration and inside a
+       first block-set, a write of 0)
    * - 7
      - A step of 1.0 took a MAD of 0.5 to -0.5, which wrapped to 127.5, and a median of 127.0 past 127.5 to 0,
        after which every sample was blanked.

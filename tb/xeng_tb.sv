@@ -1933,6 +1933,31 @@ module xeng_tb;
     check_registers();
   endtask
 
+  // LENGTH is committed while the integration's first block-set is still arriving. The core starts idle and the
+  // next block-set follows at once, so its word 0 is taken before the first block-set has been read. The
+  // integration keeps the length in force at its own word 0. The length must be 2 or more.
+  task automatic length_in_first_blockset(input int length, input int next_length);
+    int first;
+    quiet(MODE_RANDOM);
+    first = word0_cycles.size();
+    for (int k = 0; k < length; k++) begin
+      push_blockset(MODE_RANDOM);
+    end
+
+    // The model lets a write that lands in the first eight words reach the block-set's blanking, so the write
+    // waits until they have passed.
+    while (word0_cycles.size() == first || position < 8) @(posedge clk);
+    write_register(ADDR_LENGTH, 32'(next_length));
+    wait_config();
+    if (word0_cycles.size() != first + 1 || position == 0) begin
+      error("bench: LENGTH was committed after the integration's first block-set had arrived");
+    end
+    wait_taken();
+    if (word0_cycles[first + 1] - word0_cycles[first] > longint'(2 * WORDS)) begin
+      error("bench: the second block-set of the integration waited for a bank");
+    end
+  endtask
+
   task automatic test_lengths();
     real one_block;
     int first;
@@ -1967,6 +1992,19 @@ module xeng_tb;
     phase(3, 1, MODE_RANDOM);
     phase(2, 2, MODE_RANDOM);
     phase(1, 2, MODE_RANDOM);
+    quiet(MODE_RANDOM);
+    check_integration_register();
+
+    // changes inside a first block-set
+    // 9, 6 and 9 differ in bits 3 to 0, and the odd first length puts the two changes in different banks. The
+    // last integration is sent in full, so that a second integration that ran too long still ends and is judged.
+    write_register(ADDR_LENGTH, 32'd9);
+    wait_config();
+    length_in_first_blockset(9, 6);
+    length_in_first_blockset(6, 9);
+    for (int k = 0; k < 9; k++) begin
+      push_blockset(MODE_RANDOM);
+    end
     quiet(MODE_RANDOM);
     check_integration_register();
 

@@ -147,9 +147,7 @@ not checked.
   TopMetal1 range. The top route now routes them first; a trial left one net at 42 um, which the top's ECO route
   moved down (runs/clock_layers.rst, three attempts).
 - The bypass bench cannot see the core's bypass between a reset and the reload of the configuration, since
-  sample_ready stays low then, nor a transfer that commits bypass apart from the other fields. A second mutant
-  draw (seed 2) passes its bar but keeps survivor 98, bank 1's held length written at every block-set in the
-  input unit: no test writes LENGTH while a bank still holds a block-set that has not been read.
+  sample_ready stays low then, nor a transfer that commits bypass apart from the other fields.
 - A partition's ECO reads no extraction and has no step for loads that extraction leaves open.
 - Flat margins after the kit update stand within 2 ps of their aims: setup +0.052 ns inside the partitions,
   hold +0.036 ns.

@@ -156,6 +156,8 @@ module xeng_tb;
   int          boundary_number = -1;
   bit          hold_last = 1'b0;        // keep dump_ready low while dump_last is offered
   bit          last_held = 1'b0;
+  int          hold_position = -1;      // offer no word while the block-set stands at this word
+  bit          offer_plan [$];          // offers that override valid_mode, one a cycle
 
   // stimulus shapes
   int          nominal [96];
@@ -1033,6 +1035,11 @@ module xeng_tb;
       end
       default: offer = 1'b1;
     endcase
+    if (offer_plan.size() != 0) begin
+      offer = offer_plan.pop_front();
+    end else if (aligned && position == hold_position) begin
+      offer = 1'b0;
+    end
     if (offer && stimulus.size() > 0 && !head_gated()) begin
       sample_valid = 1'b1;
       sample_first = stimulus[0][48];
@@ -2051,6 +2058,44 @@ module xeng_tb;
     wait_taken();
   endtask
 
+  // Word 23 goes alone and word 24 five cycles later, in the cycle where the tracker write-back of word 23 holds
+  // the ports, so word 24 waits in the skid buffer. After a pause no write-back is due in sample time 1, so with
+  // sample_valid high the next 24 words must transfer in 24 cycles.
+  task automatic pause_after_write_back();
+    longint taken [4];
+    int count;
+    wait_taken();
+    valid_mode = VALID_ALWAYS;
+    hold_position = 23;
+    push_blockset(MODE_RANDOM);
+    while (!(aligned && position == 23)) @(negedge clk);
+
+    repeat (16) offer_plan.push_back(1'b0);
+    offer_plan.push_back(1'b1);
+    repeat (4) offer_plan.push_back(1'b0);
+    offer_plan.push_back(1'b1);
+    repeat (24) offer_plan.push_back(1'b0);
+    hold_position = -1;
+
+    taken = '{-1, -1, -1, -1};
+    count = 0;
+    while (position < 49) begin
+      @(negedge clk);
+      count++;
+      if (count > 2000) fatal("the words around a pause in sample time 1 were not taken");
+      if (position == 24 && taken[0] < 0) taken[0] = cycle;
+      if (position == 25 && taken[1] < 0) taken[1] = cycle;
+      if (position == 26 && taken[2] < 0) taken[2] = cycle;
+      if (position == 49 && taken[3] < 0) taken[3] = cycle;
+    end
+    if (taken[1] - taken[0] != 5) error("bench: word 24 was not taken five cycles after word 23");
+    if (taken[3] - taken[2] != 23) begin
+      error($sformatf("after a pause in sample time 1, words 25 to 48 took %0d cycles, not 24",
+                      taken[3] - taken[2] + 1));
+    end
+    wait_taken();
+  endtask
+
   task automatic test_alignment();
     start_up();
     junk_words();
@@ -2066,6 +2111,9 @@ module xeng_tb;
     aligned_traffic(6);
     quiet(MODE_RANDOM);
     if (partials_discarded == 0) error("bench: no partial block-set was sent");
+
+    pause_after_write_back();
+    quiet(MODE_RANDOM);
     finish_run();
   endtask
 

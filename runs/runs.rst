@@ -113,8 +113,9 @@ of its fixes), release_1_0.rst (the run that gave release 1.0), release_1_1.rst 
 release 1.1 flow), release_1_1_second.rst (the second candidate build, with the views' derated checks, the
 diodes beside far gates and the open net in extraction), release_1_1_release.rst (the run that gave release
 1.1), clock_layers.rst (three attempts at the top's clock nets below their layer range),
-bypass_candidate.rst (the bypass ECO built and judged on release 1.1's kit-updated top) and length_mutant.rst
-(the test for a surviving mutant of the input unit's held bank length). history.rst holds the project's history up to release 1.0: the RTL freeze, the release 1.0
+bypass_candidate.rst (the bypass ECO built and judged on release 1.1's kit-updated top), length_mutant.rst
+(the test for a surviving mutant of the input unit's held bank length) and seed2_survivors.rst (the other
+survivors of the second bypass draw, and the bypass bench's test of a bypass committed apart from THRESHOLD). history.rst holds the project's history up to release 1.0: the RTL freeze, the release 1.0
 run and its antenna ECO stage, the weaknesses that release 1.1 addresses and the mutants that survived.
 
 The pictures xeng_part_placed.png and xeng_top_placed.png are drawn by `make pictures` (flow/layout_picture.py)

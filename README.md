@@ -147,7 +147,11 @@ not checked.
   TopMetal1 range. The top route now routes them first; a trial left one net at 42 um, which the top's ECO route
   moved down (runs/clock_layers.rst, three attempts).
 - The bypass bench cannot see the core's bypass between a reset and the reload of the configuration, since
-  sample_ready stays low then, nor a transfer that commits bypass apart from the other fields.
+  sample_ready stays low then. It sees a bypass committed apart from the other fields only where bypass clears
+  early or sets late, within 4 to 16 cycles of the write (runs/seed2_survivors.rst).
+- The second bypass mutant draw (seed 2) keeps survivors 12, 20, 27 and 100. None changes what the interface
+  fixes at the ports: 12 and 20 change no output, and 27 and 100 change only which partition leads a dump and,
+  for 100, a dump one cycle earlier (runs/seed2_survivors.rst).
 - A partition's ECO reads no extraction and has no step for loads that extraction leaves open.
 - Flat margins after the kit update stand within 2 ps of their aims: setup +0.052 ns inside the partitions,
   hold +0.036 ns.

@@ -46,20 +46,20 @@ xeng_top,bench_length1_blockset_cycles,1728
 xeng_top,bench_load_end_ns,191207
 xeng_top,bench_load_start_ns,34350.6
 xeng_top,bench_vector_cycles,24
-xeng_top,cell_area_um2,435137
+xeng_top,cell_area_um2,435175
 xeng_top,core_area_um2,1.17647e+07
 xeng_top,die_area_um2,1.19197e+07
 xeng_top,excepted_endpoints,866
 xeng_top,exceptions,9
-xeng_top,hold_slack_ns,0.044549
+xeng_top,hold_slack_ns,0.042623
 xeng_top,lane_cycles_per_vector,144
 xeng_top,max_delays_ns,8
 xeng_top,period_ns,8.51
-xeng_top,power_mw,255.821
-xeng_top,setup_slack_ns,0.073465
+xeng_top,power_mw,255.826
+xeng_top,setup_slack_ns,0.070598
 xeng_top,synth_cells,13871
 xeng_top,timed_endpoints,14756
-xeng_top,wire_length_um,2.24985e+06
+xeng_top,wire_length_um,2.24965e+06
 xeng_top_bypass,bench_idle_end_ns,280213
 xeng_top_bypass,bench_idle_start_ns,246173
 xeng_top_bypass,bench_lanes,6
@@ -87,17 +87,17 @@ xeng_top_kit_update,bench_length1_blockset_cycles,1728
 xeng_top_kit_update,bench_load_end_ns,191207
 xeng_top_kit_update,bench_load_start_ns,34350.6
 xeng_top_kit_update,bench_vector_cycles,24
-xeng_top_kit_update,cell_area_um2,439945
+xeng_top_kit_update,cell_area_um2,440043
 xeng_top_kit_update,core_area_um2,1.17647e+07
 xeng_top_kit_update,die_area_um2,1.19197e+07
 xeng_top_kit_update,excepted_endpoints,866
 xeng_top_kit_update,exceptions,9
-xeng_top_kit_update,hold_slack_ns,0.035695
+xeng_top_kit_update,hold_slack_ns,0.043003
 xeng_top_kit_update,lane_cycles_per_vector,144
 xeng_top_kit_update,max_delays_ns,8
 xeng_top_kit_update,period_ns,8.51
-xeng_top_kit_update,power_mw,261.703
-xeng_top_kit_update,setup_slack_ns,0.16132
+xeng_top_kit_update,power_mw,261.7
+xeng_top_kit_update,setup_slack_ns,0.163049
 xeng_top_kit_update,synth_cells,13871
 xeng_top_kit_update,timed_endpoints,14756
-xeng_top_kit_update,wire_length_um,2.25431e+06
+xeng_top_kit_update,wire_length_um,2.25464e+06

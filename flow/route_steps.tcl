@@ -101,6 +101,9 @@ proc split_loads {name iterms master} {
   set old_net [[lindex $iterms 0] getNet]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set new_net [odb::dbNet_create $block ${name}_net]
+  if {$buffer eq "NULL" || $new_net eq "NULL"} {
+    utl::error FLW 113 "cannot create buffer $name or net ${name}_net, the name is taken"
+  }
   set x_sum 0
   set y_sum 0
   foreach iterm $iterms {
@@ -188,6 +191,9 @@ proc place_diode {name net x y} {
     return 0
   }
   set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_antennanp] $name]
+  if {$cell eq "NULL"} {
+    utl::error FLW 112 "cannot create diode $name, the name is taken"
+  }
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
   [$cell findITerm A] connect $net
@@ -690,7 +696,11 @@ proc route_changed {report iterations} {
 proc mend_antennas {prefix report} {
   for {set pass 1} {$pass <= 3} {incr pass} {
     remove_fillers
-    lassign [repair_antennas_within_fanout ${prefix}_antenna] placed added buffers
+
+    # Later passes add their number to the names of the cells that they place, since a name that an earlier
+    # pass took cannot be created again.
+    set pass_prefix [expr {$pass == 1 ? "${prefix}_antenna" : "${prefix}_antenna_$pass"}]
+    lassign [repair_antennas_within_fanout $pass_prefix] placed added buffers
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     if {$placed == 0} {

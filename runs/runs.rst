@@ -93,6 +93,14 @@ clock layers, attempt 3    xeng_top, base      final           +0.07     0.00   
 bypass, first edit         xeng_top, bypass    ECO round 2     +0.161    n/a      +0.036  n/a       0      n/a
 bypass, second edit        xeng_top, bypass    sign-off        n/a       n/a      n/a     n/a       0      n/a
 bypass candidate           xeng_top, bypass    sign-off        +0.161    n/a      +0.038  n/a       0      440,941
+1.2 first, top tree        xeng_top, base      clock tree      -0.03     -0.04    +0.04   n/a       n/a    n/a
+1.2 first, top GR          xeng_top, base      global route    -0.01     -0.01    +0.04   0         n/a    n/a
+1.2 first, partition       xeng_part, base     sign-off        +0.166    n/a      +0.027  0         0      n/a
+1.2 first, part. kit       xeng_part, kit      sign-off        +0.052    n/a      +0.056  0         0      n/a
+1.2 first, top             xeng_top, base      sign-off        +0.071    n/a      +0.043  0         0      n/a
+1.2 first, top kit         xeng_top, kit       sign-off        +0.163    n/a      +0.043  0         0      n/a
+1.2 first, bypass          xeng_top, bypass    stopped         n/a       n/a      n/a     n/a       n/a    n/a
+1.2 first, bypass fixed    xeng_top, bypass    sign-off        +0.163    n/a      +0.045  n/a       0      441,017
 =========================  ==================  ==============  ========  =======  ======  ========  =====  =========
 
 The sign-off rows give sign-off's own worst slacks over both modes and the three corners, with its max-RC
@@ -115,7 +123,9 @@ diodes beside far gates and the open net in extraction), release_1_1_release.rst
 1.1), clock_layers.rst (three attempts at the top's clock nets below their layer range),
 bypass_candidate.rst (the bypass ECO built and judged on release 1.1's kit-updated top), length_mutant.rst
 (the test for a surviving mutant of the input unit's held bank length) and seed2_survivors.rst (the other
-survivors of the second bypass draw, and the bypass bench's test of a bypass committed apart from THRESHOLD). history.rst holds the project's history up to release 1.0: the RTL freeze, the release 1.0
+survivors of the second bypass draw, and the bypass bench's test of a bypass committed apart from THRESHOLD),
+release_1_2_first.rst (the first release run of 1.2, whose bypass ECO stopped on a taken cell name, and the
+fix). history.rst holds the project's history up to release 1.0: the RTL freeze, the release 1.0
 run and its antenna ECO stage, the weaknesses that release 1.1 addresses and the mutants that survived.
 
 The pictures xeng_part_placed.png and xeng_top_placed.png are drawn by `make pictures` (flow/layout_picture.py)

@@ -30,8 +30,13 @@ Release 1.2 is in work and not yet made. It adds the bypass revision, CTRL bit 1
 correlated without blanking while the trackers keep stepping (Hokiva-XENG interface, section Bypass revision), as a
 functional ECO on the kit-updated top, and routes the top's upper clock nets ahead of the rest so that they keep to
 their layers. The bypass ECO has been built and judged once, on release 1.1's kit-updated top
-(runs/bypass_candidate.rst); its figures stand in the column Bypass candidate below. The release run that makes
-release 1.2 has not been made.
+(runs/bypass_candidate.rst); its figures stand in the column Bypass candidate below. The first release run of
+1.2, on commit `1745286`, gave SIGNOFF PASS with the release bars in the four frozen and kit-update
+configurations, and every own check of those passed, but the bypass ECO stopped in its second antenna pass on a
+cell name that the first pass had taken (runs/release_1_2_first.rst). The fix is in flow/route_steps.tcl. Run by
+hand with it on that run's kit-updated top, the bypass ECO added its 42 cells, routed 183 nets again and passed
+sign-off's frozen, equivalence, placement and slack groups and its own goals (+0.163 / +0.045 ns). The release
+run is to be made again.
 
 signoff/pending holds a row for each open item, with its figure and cause. Every run is listed in runs/runs.rst,
 and runs/history.rst tells the project's history up to release 1.0.
@@ -141,10 +146,11 @@ repository.
 signoff/pending holds each open item with its figure and cause, and the release 1.1 run record lists what was
 not checked.
 
-- Release 1.2 has not been made. The bypass ECO has been judged only on release 1.1's kit-updated top, and the
-  new top route only from release 1.1's tree to the final top; neither has run through the kit-update ECO.
+- Release 1.2 has not been made. In its first release run the bypass ECO stopped in round 1, so the bypass
+  configuration has been judged only as the candidate on release 1.1's kit-updated top.
 - In release 1.1, 21 top clock nets keep 20 to 54 um on Metal2 and Metal3 at their pins, below their Metal4 to
-  TopMetal1 range. The top route now routes them first; a trial left one net at 42 um, which the top's ECO route
+  TopMetal1 range. The top route now routes them first. In the first release run of 1.2 one net is left,
+  partition_clock14684, with 42 um at the frozen top and 39 um after the kit update, which the top's ECO route
   moved down (runs/clock_layers.rst, three attempts).
 - The bypass bench cannot see the core's bypass between a reset and the reload of the configuration, since
   sample_ready stays low then. It sees a bypass committed apart from the other fields only where bypass clears

@@ -35,8 +35,9 @@ their layers. The bypass ECO has been built and judged once, on release 1.1's ki
 configurations, and every own check of those passed, but the bypass ECO stopped in its second antenna pass on a
 cell name that the first pass had taken (runs/release_1_2_first.rst). The fix is in flow/route_steps.tcl. Run by
 hand with it on that run's kit-updated top, the bypass ECO added its 42 cells, routed 183 nets again and passed
-sign-off's frozen, equivalence, placement and slack groups and its own goals (+0.163 / +0.045 ns). The release
-run is to be made again.
+sign-off's frozen, equivalence, placement and slack groups and the ECO's five goals (+0.163 / +0.045 ns); that
+partial run left out the bench, so the locked throughput goal was not measured. The release run is to be made
+again.
 
 signoff/pending holds a row for each open item, with its figure and cause. Every run is listed in runs/runs.rst,
 and runs/history.rst tells the project's history up to release 1.0.
@@ -151,7 +152,7 @@ not checked.
 - In release 1.1, 21 top clock nets keep 20 to 54 um on Metal2 and Metal3 at their pins, below their Metal4 to
   TopMetal1 range. The top route now routes them first. In the first release run of 1.2 one net is left,
   partition_clock14684, with 42 um at the frozen top and 39 um after the kit update, which the top's ECO route
-  moved down (runs/clock_layers.rst, three attempts).
+  moved down (runs/release_1_2_first.rst; three attempts in runs/clock_layers.rst).
 - The bypass bench cannot see the core's bypass between a reset and the reload of the configuration, since
   sample_ready stays low then. It sees a bypass committed apart from the other fields only where bypass clears
   early or sets late, within 4 to 16 cycles of the write (runs/seed2_survivors.rst).

@@ -20,6 +20,7 @@ module xeng_apb #(
   output logic [7:0]  held_mad_step,
   input  logic        acknowledge,
   input  logic        loaded,
+  input  logic        core_rst_n,
   input  logic [15:0] integration_gray
 );
 
@@ -63,11 +64,30 @@ module xeng_apb #(
     );
   end
 
+  // A reset of the core clears its Gray count on all bits at once, so the synchronized count can tear for a
+  // cycle. The count takes a third stage, and reads 0 while the core reset, synchronized in two stages, is seen.
+  logic        core_running;
+  logic [15:0] gray_held;
   logic [15:0] integrations;
+
+  xeng_sync u_sync_core_reset (
+    .clk   (pclk),
+    .rst_n (rst_n),
+    .d     (core_rst_n),
+    .q     (core_running)
+  );
+
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      gray_held <= '0;
+    end else begin
+      gray_held <= gray_seen;
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < 16; b++) begin
-      integrations[b] = ^(gray_seen >> b);
+      integrations[b] = core_running & ^(gray_held >> b);
     end
   end
 

@@ -168,7 +168,8 @@ module xeng_dump (
 
   // INTEGRATIONS SENT
 
-  // The Gray code changes one bit per integration and crosses to pclk bit by bit.
+  // The Gray code changes one bit per integration and crosses to pclk bit by bit. The clear by rst_n changes
+  // several bits at once, so the pclk side reads 0 while it sees the core in reset.
   logic [15:0] sent;
 
   assign sent = dump_data[127:112] + 16'd1;

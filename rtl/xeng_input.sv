@@ -172,6 +172,23 @@ module xeng_input (
 
   // SAMPLE READY
 
+  // A block-set restarted by sample_first is past word 0 before enable can be checked. While enable is 0 it
+  // takes the flagged word and the one in flight, then waits until enable is set.
+  logic restart;
+  logic restart_held;
+  logic restart_held_next;
+
+  assign restart = incoming & port_first & ~at_start;
+  assign restart_held_next = ~enable & (restart_held | restart);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_held <= 1'b0;
+    end else begin
+      restart_held <= restart_held_next;
+    end
+  end
+
   // sample_ready is registered, so it allows for the word that may still arrive in the port register. The
   // next word may start a block-set when the position is at word 0, or at word 383 with a word in flight.
   logic at_start_next;
@@ -184,7 +201,8 @@ module xeng_input (
   assign at_end_next = position_sample_next == 4'd15 && position_channel_next == 2'd2 && position_word_next == 3'd7;
   assign start_possible = at_start_next | (sample_ready & at_end_next);
   assign room = (count_next == 2'd0) | (count_next == 2'd1 & ~sample_ready);
-  assign ready_next = tracker_ready & loaded & room & (~start_possible | (enable & ~bank_full[next_bank_next]));
+  assign ready_next = tracker_ready & loaded & room & ~restart_held_next &
+                      (~start_possible | (enable & ~bank_full[next_bank_next]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

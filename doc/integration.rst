@@ -109,8 +109,8 @@ domain. Each must be held low for at least 2 pclk cycles plus 3 clk cycles, 65.6
 is free, and either reset can be asserted at any time, alone or with the other (Hokiva-XENG interface, section
 Clocks and resets). After release:
 
-- apb_pready is high by the fourth pclk edge after presetn is released, and the APB registers hold their reset
-  values, CTRL.enable among them at 0.
+- apb_pready is sampled high at the fourth rising pclk edge after presetn is released, so an access can complete
+  at that edge, and the APB registers hold their reset values, CTRL.enable among them at 0.
 - After rst_n the core writes the tracker start state and takes a fresh copy of the APB registers before
   sample_ready can rise.
 - sample_ready rises only once the core holds a configuration with CTRL.enable set. Software writes the

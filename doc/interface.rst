@@ -85,12 +85,21 @@ Word position and alignment:
   have stepped their trackers.
 - A word 0 without sample_first (a missing flag) is taken as word 0. Position counting alone decides.
 - Clearing CTRL.enable stops the transfer of words at the next block-set boundary (sample_ready stays low at
-  word 0). Setting it lets transfers start again.
+  word 0). Setting it lets transfers start again. A block-set restarted by sample_first while CTRL.enable is 0
+  takes the flagged word and at most one more, then sample_ready stays low until CTRL.enable is set.
 
-sample_ready is low in reset, until the tracker start state has been written and the core holds a configuration
-with CTRL.enable set, and whenever both corner-turn banks are full. It also falls for a cycle now and then during
-the 24 words of sample time 0, whose tracker write-back takes the macro's ports, and around word 383 when the next
-block-set cannot start. There is no limit on how long sample_valid may stay high or low.
+sample_ready is low in the following cases and in no other:
+
+- in reset, and after release until the tracker start state has been written and the core holds a
+  configuration;
+- at word 0, and around word 383 when the next block-set could start, while the committed CTRL.enable is 0 or
+  both corner-turn banks are full;
+- after a block-set restarted by sample_first while CTRL.enable is 0 (above);
+- for a cycle now and then during sample time 0, whose tracker write-back takes the macro's ports. These dips are
+  over before word 41 of the block-set.
+
+There is no limit on how long sample_valid may stay high or low. sample_valid may fall before its word has
+transferred, and sample_data and sample_first are ignored while sample_valid is low.
 
 Blanking
 --------
@@ -195,7 +204,7 @@ first complete block-set. Integration numbers count from 0 after every release o
 
 An integration gives 1,728 beats, one for each channel and pair of the 36 tiles. All of them are sent before any
 beat of the next integration, and dump_last is high on the last one. The order inside an integration is free.
-Once dump_valid is high, dump_valid and dump_data hold until the beat transfers.
+Once dump_valid is high, dump_valid, dump_data and dump_last hold until the beat transfers.
 
 Throughput: with dump_ready always high, sample_valid always high and integrations of 2 block-sets or more, the
 core takes one block-set every 48 x 144 / LANES cycles (864 cycles at 8 lanes, 1,152 at 6). Integrations of one
@@ -261,11 +270,17 @@ Writes take bits [7:0] (CTRL bit 0) and ignore the rest. Reads return the fields
 apb_pslverr high and change nothing: a write of 0 to LENGTH, a write to a read-only register, and any access to
 an address not in the table (reads then return 0). paddr[1:0] must be 0.
 
-STATUS.busy is set by any accepted write to a read-write register, by release of presetn, and by the core asking for a fresh
-copy after rst_n. It clears once the core has committed the current values. STATUS.loaded and INTEGRATION cross
-from clk, so they can lag the core by up to 4 pclk cycles. In numbers: apb_pready is high by the fourth pclk
-edge after presetn is released, STATUS.loaded reads 0 in the first access after a minimum-length rst_n pulse, and
-INTEGRATION can read 0 for up to 140 ns after presetn is released, until the count from clk arrives.
+STATUS.busy is set by any accepted write to a read-write register, by release of presetn, and by rst_n. From the
+assertion of rst_n, after the crossing lag below, STATUS.busy reads 1 and STATUS.loaded 0 until the core has
+committed a fresh copy after release. STATUS.busy clears once the core has committed the current values.
+
+STATUS.loaded and INTEGRATION cross from clk. Counted from the clk edge at which the core's value changes to the
+pclk edge that completes the read, STATUS.loaded lags the core by up to 4 pclk cycles and INTEGRATION by up to 5.
+INTEGRATION reads 0 while the pclk side sees the core in reset, so a read around an assertion of rst_n returns
+the old count or 0. In numbers: apb_pready is sampled high at the fourth rising pclk edge after presetn is
+released, so an access can complete at that edge. STATUS.loaded reads 0 in the first access after a
+minimum-length rst_n pulse. Although the core keeps its configuration and count through presetn, STATUS.loaded
+can read 0 for up to 140 ns and INTEGRATION for up to 160 ns after presetn is released.
 
 Configuration handshake
 -----------------------
@@ -277,7 +292,8 @@ presetn, brought into clk as a synchronized level, is still released. It then ra
 that fails the test is dropped and no acknowledge is raised. pclk drops the request on the synchronized
 acknowledge, the core drops the acknowledge on the dropped request, and pclk starts no new request until it has
 seen the acknowledge low. The core therefore keeps either its old configuration or the complete new one, whatever
-cycle a reset of either domain falls in.
+cycle a reset of either domain falls in. With both clocks running and no reset asserted, STATUS.busy clears
+within 1 us of the write or reset release that set it.
 
 A committed value takes effect as follows: CTRL.enable at the next block-set boundary of the input,
 THRESHOLD, MEDIAN_STEP and MAD_STEP at the next block-set that starts in the blanking unit, and LENGTH at the next
@@ -321,7 +337,8 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
        values held when it started, STATUS.busy stays 1, and a new transfer with the new values follows
    * - APB and presetn
      - An APB access while presetn is asserted
-     - apb_pready is low, so the access waits and completes after release with the reset values
+     - apb_pready is low, so the access waits and completes after release. A read returns the value after
+       reset, and a write takes effect
 
 Test ports
 ----------

@@ -50,8 +50,10 @@ step no tracker. An unexpected sample_first resets the position to 0, and the pa
 the corner turn. Its words at sample time 0 have already stepped the trackers, and those steps stand. The reference
 model and the testbench follow the same rule.
 
-At word 0 the unit also checks CTRL.enable and that the packer has a free corner-turn bank. If either fails, word
-0 waits in the skid buffer with sample_ready low. These are the only points where the stream is held for a whole
+Before word 0 can transfer, the unit checks CTRL.enable and that the packer has a free corner-turn bank, and
+sample_ready falls ahead of word 0 until both checks pass. A block-set restarted by sample_first is already past
+word 0 when the check could act, so while CTRL.enable is 0 it takes the flagged word and at most one more, then
+sample_ready stays low until enable is set. These are the only points where the stream is held for a whole
 block-set, and the blanking pipeline behind them never stalls.
 
 Blanking
@@ -162,8 +164,12 @@ the commit edge either the request or the presetn level has fallen. Zero-delay s
 no test can make this check fail, and it stands on the reasoning above.
 
 The pclk side starts a transfer after any accepted write, after its own reset, and whenever the synchronized
-STATUS.loaded level from clk is low, which it is from rst_n until the first commit. The integration number crosses
-to pclk as a 16-bit Gray code, and STATUS.loaded as a level, both through two-stage synchronizers.
+STATUS.loaded level from clk is low, which it is from rst_n until the first commit. STATUS.loaded crosses to pclk
+as a level through a two-stage synchronizer. The integration number crosses as a 16-bit Gray code, bit by bit
+through two-stage synchronizers and a third register stage. The core reset clears the code on several bits at
+once, which the synchronizers can catch torn for a cycle, so the core reset also crosses through a two-stage
+synchronizer and INTEGRATION reads 0 while pclk sees it. The extra stage keeps the torn cycles behind that
+reset.
 
 Partition
 ---------
@@ -436,10 +442,11 @@ path up to the gate (0.09 ns at slow, 0.04 ns at fast), which stays as margin.
 
 The exceptions are:
 
-- clk and pclk are asynchronous clock groups.
-- The held configuration bus to the staging register, and the Gray integration number to pclk, have a data-path
-  maximum delay of 8.51 ns. The staging register captures two clk edges after the request is seen, and the Gray
-  code changes once in at least 864 cycles, so bus skew below one clk period is safe.
+- Every path between clk and pclk, either way, has a maximum delay of 8.0 ns without clock latency and no hold
+  check. The constraints form no clock group. The staging register captures two clk edges after the request is
+  seen, and the Gray code changes once in at least 864 cycles while it counts, so bus skew below one clk period
+  is safe. Its clear by the core reset is kept from the reads as described under APB and configuration
+  crossing.
 - rst_n and presetn have no input delay. Their wiring is bounded to one clk period and they have no hold relation.
 
 Clock tree and gating

@@ -181,6 +181,9 @@ module xeng_tb;
   // alignment model
   bit          aligned = 1'b0;
   int          position = 0;
+  bit          restart_held = 1'b0;    // a block-set restarted while CTRL.enable is clear waits for it
+  int          held_edges = 0;         // clk edges since that restart
+  int          restarts_held = 0;
   logic [47:0] blockset [WORDS];
   config_t     blockset_configs [$];
   longint      blockset_serial = 0;
@@ -496,8 +499,17 @@ module xeng_tb;
 
   // MODEL: INPUT ALIGNMENT
 
+  function automatic bit enable_possible();
+    foreach (history[k]) begin
+      if (history[k].enable) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void accept_word(logic first, logic [47:0] data);
     bit enabled;
+    bit restart;
+    restart = 1'b0;
     enabled = 1'b0;
     foreach (history[k]) begin
       if (history[k].enable) enabled = 1'b1;
@@ -517,11 +529,20 @@ module xeng_tb;
     end else if (first && position != 0) begin
       partials_discarded++;
       position = 0;
+      restart = 1'b1;
+    end
+
+    // A restart cannot be refused, since sample_ready is registered. While CTRL.enable is clear the flagged word
+    // and the one in flight go in, and the rest waits (see sample_edge).
+    if (restart && !enabled && !restart_held) begin
+      restart_held = 1'b1;
+      held_edges = 0;
+      restarts_held++;
     end
 
     // word 0 takes the images the core may hold, and later ones until the word has surely reached blanking
     if (position == 0) begin
-      if (!enabled) error("word 0 of a block-set was taken while CTRL.enable was clear");
+      if (!enabled && !restart) error("word 0 of a block-set was taken while CTRL.enable was clear");
       blockset_configs.delete();
       foreach (history[k]) begin
         if (history[k].enable || !enabled) add_config(history[k]);
@@ -808,6 +829,7 @@ module xeng_tb;
   function automatic void model_core_reset();
     aligned = 1'b0;
     position = 0;
+    restart_held = 1'b0;
     integration_position = 0;
     integration_number = 0;
     fork_open = 1'b0;
@@ -982,6 +1004,18 @@ module xeng_tb;
         if (history[k].enable) enabled = 1'b1;
       end
       if (!enabled) error("sample_ready is high at a block-set boundary while CTRL.enable is clear");
+    end
+
+    // restarted block-set waiting for CTRL.enable, reported once
+    if (restart_held) begin
+      held_edges++;
+      if (enable_possible()) begin
+        restart_held = 1'b0;
+      end else if (held_edges > 1 && sample_ready === 1'b1) begin
+        error($sformatf("sample_ready is high %0d cycles after a restart by sample_first while CTRL.enable is clear",
+                        held_edges));
+        restart_held = 1'b0;
+      end
     end
 
     // sample transfer; the head may have been withdrawn since it was offered
@@ -2096,6 +2130,65 @@ module xeng_tb;
     wait_taken();
   endtask
 
+  localparam int RESTART_ALONE = 0;
+  localparam int RESTART_TWICE = 1;      // the word after the flagged one is flagged too
+  localparam int RESTART_REPLACED = 2;   // the source offers another block-set while the core waits
+
+  // Takes words 0 to at - 1 of a block-set, clears CTRL.enable if asked, and then offers a new block-set at the
+  // given rate, whose flagged word 0 restarts the partial one. With enable clear the monitor holds the core to the
+  // flagged word and one more until enable is set again, and the new block-set then runs on to its dump. Every
+  // discarded word is quiet at sample time 0, so that it steps no tracker.
+  task automatic restart_trial(input int at, input int rate, input bit clear_enable, input int kind);
+    int first;
+    int held;
+    int count;
+    quiet(MODE_RANDOM);
+    valid_mode = VALID_ALWAYS;
+    push_blockset(MODE_RANDOM, 1'b1, at, 1'b1);
+    wait_taken();
+    if (clear_enable) begin
+      write_register(ADDR_CTRL, 32'd0);
+      wait_config();
+    end
+
+    if (kind == RESTART_TWICE) push_blockset(MODE_RANDOM, 1'b1, 1, 1'b1);
+    push_blockset(MODE_RANDOM, 1'b1, WORDS, kind == RESTART_REPLACED);
+    first = word0_cycles.size();
+    held = restarts_held;
+    valid_mode = rate;
+    count = 0;
+    while (word0_cycles.size() == first) begin
+      @(negedge clk);
+      count++;
+      if (count > 2000) fatal("the flagged word that restarts the block-set was not taken");
+    end
+
+    if (clear_enable) begin
+      if (restarts_held == held) error("bench: the restart did not wait for CTRL.enable");
+      cycles(1500);
+      if (kind == RESTART_REPLACED) begin
+        stimulus.delete();
+        push_blockset(MODE_RANDOM);
+      end
+      cycles(1500);
+      write_register(ADDR_CTRL, 32'd1);
+      wait_config();
+      wait_taken(4 * WORDS);
+    end else begin
+      // with enable set the restarted block-set goes on at full rate
+      count = 0;
+      while (position != 0) begin
+        @(negedge clk);
+        count++;
+        if (count > 4 * WORDS) fatal("a block-set restarted with CTRL.enable set stopped");
+      end
+      // sample_ready may fall once for each word of sample time 0
+      if (count > WORDS + 24) error($sformatf("a block-set restarted with CTRL.enable set took %0d cycles", count));
+    end
+    wait_taken();
+    wait_dumps();
+  endtask
+
   task automatic test_alignment();
     start_up();
     junk_words();
@@ -2113,6 +2206,18 @@ module xeng_tb;
     if (partials_discarded == 0) error("bench: no partial block-set was sent");
 
     pause_after_write_back();
+
+    // restarts by sample_first around a cleared CTRL.enable, one block-set an integration
+    quiet(MODE_RANDOM);
+    write_register(ADDR_LENGTH, 32'd1);
+    wait_config();
+    restart_trial(287, VALID_ALWAYS, 1'b1, RESTART_ALONE);
+    restart_trial(random_range(1, 23), VALID_MOSTLY, 1'b1, RESTART_ALONE);
+    restart_trial(WORDS - 1, VALID_BURSTS, 1'b1, RESTART_ALONE);
+    restart_trial(random_range(24, WORDS - 2), VALID_ALWAYS, 1'b1, RESTART_TWICE);
+    restart_trial(random_range(1, WORDS - 1), VALID_MOSTLY, 1'b1, RESTART_REPLACED);
+    restart_trial(random_range(1, WORDS - 1), VALID_ALWAYS, 1'b0, RESTART_ALONE);
+    $display("%0d restarts waited for CTRL.enable", restarts_held);
     quiet(MODE_RANDOM);
     finish_run();
   endtask

@@ -13,14 +13,14 @@ SIGNOFF := signoff run
 # CHECKS RUN IN CI
 # The bench and its mutants run beside the flow, which takes eight threads.
 ci:
-	$(MAKE) check-lanes model-test kit-views-test kit-views-selftest
+	$(MAKE) check-lanes model-test kit-views-test kit-views-selftest integration-reset integration-reset-selftest
 	$(MAKE) -j 4 --output-sync=target ci-function ci-part-bench ci-flow ci-bypass
 
 ci-function: bench-top mutants-top
 
 ci-part-bench: bench-part mutants-part
 
-ci-bypass: bench-bypass mutants-bypass
+ci-bypass: bench-bypass mutants-bypass integration-reset-bypass
 
 ci-flow: gpl-part synth-top
 	$(MAKE) check-gpl-part early
@@ -62,7 +62,7 @@ check-gpl-part:
 PART_CHECKS := scan-shift-part scan-shift-selftest flat-timing-part flat-timing-selftest clock-tree-part clock-tree-selftest \
   antenna-part antenna-selftest
 TOP_CHECKS := check-final check-floorplan-selftest scan-shift-top reset-x reset-x-selftest idle-power idle-power-selftest \
-  flat-timing clock-tree
+  flat-timing clock-tree integration-reset integration-reset-selftest
 KIT_PART_CHECKS := kit-views-test kit-views-selftest kit-scan-shift-part kit-flat-timing-part kit-clock-tree-part \
   kit-antenna-part
 KIT_TOP_CHECKS := kit-banned kit-banned-selftest kit-check-final kit-check-floorplan-selftest kit-scan-shift-top kit-reset-x \

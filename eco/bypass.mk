@@ -8,7 +8,7 @@ BYPASS_TREES := rtl tb model tests/cases/model designs/xeng_top.json
 BYPASS_INPUTS := eco/bypass.patch $(foreach tree,$(BYPASS_TREES),$(shell cd $(XENG_ROOT) && find $(tree) -type f | sort))
 BYPASS_PATCHED := $(BYPASS_SOURCE)/patched.$(call stage_hash,$(BYPASS_SOURCE),$(addprefix $(XENG_ROOT)/,$(BYPASS_INPUTS)))
 
-.PHONY: bypass-source bypass-diff bench-bypass mutants-bypass
+.PHONY: bypass-source bypass-diff bench-bypass mutants-bypass integration-reset-bypass
 
 bypass-source: $(BYPASS_PATCHED)
 
@@ -47,6 +47,11 @@ bench-bypass: $(BYPASS_PATCHED) kit-banned-libs
 
 mutants-bypass: $(BYPASS_PATCHED) kit-banned-libs
 	$(SIGNOFF) signoff/xeng_top_bypass.toml --only mutants --out build/checks/xeng_top_bypass.mutants -j 4
+
+# INTEGRATION around rst_n, on the patched RTL with the patched copy of its bench
+integration-reset-bypass: $(BYPASS_PATCHED)
+	checks/integration_reset/integration_reset.sh $(BYPASS_CHECK_DIR)/integration_reset \
+	  $(BYPASS_SOURCE)/tb/xeng_integration_tb.sv $(BYPASS_FILES)
 
 # REFERENCE
 # The patched RTL is synthesized with the frozen top's settings, and its banned cells are swapped as the kit
@@ -120,7 +125,7 @@ views-bypass: bypass-eco
 # four-state reset check also on the patched RTL.
 BYPASS_CHECK_DIR := $(XENG_ROOT)/build/checks/bypass
 BYPASS_CHECKS := bypass-banned bypass-check-final bypass-scan-shift-top bypass-reset-x bypass-idle-power \
-  bypass-flat-timing bypass-clock-tree
+  bypass-flat-timing bypass-clock-tree integration-reset-bypass
 bypass_check = $(MAKE) --no-print-directory -C $(XENG_ROOT) $(1)
 
 .PHONY: bypass-checks $(BYPASS_CHECKS) bypass-antenna-top

@@ -58,11 +58,3 @@ lib = { slow = "build/kit_update/xeng_part/xeng_part_slow.lib", typical = "build
 scheme = "qualified"
 from = ["u_apb.held_enable", "u_apb.held_bypass", "u_apb.held_length", "u_apb.held_threshold", "u_apb.held_median_step", "u_apb.held_mad_step"]
 reason = "the held configuration stays still while request is raised, and the staging registers load two clk edges after the synchronized request"
-
-# The INTEGRATION run holds first stages of u_apb's synchronizers for one pclk edge, as a stage that a reset
-# reaches in its setup window may do. The design's bench may not reach inside the design, so the run has a bench
-# of its own, which counts for coverage and mutants but not at a release.
-[[extra_bench]]
-top = "xeng_integration_tb"
-files = ["build/bypass/source/tb/xeng_integration_tb.sv"]
-plusargs = ["+seed=1"]

@@ -203,7 +203,7 @@ module xeng_integration_tb;
 
   // Dumps count one-block-set integrations, then asserts rst_n 0.4 ns before a pclk edge E while the stages in
   // kept hold their old 1, and the core reset's first stage too with core_kept. INTEGRATION is read back to back,
-  // so that reads complete at every second pclk edge, from E - 3 + parity on. Every read must give the old count
+  // so that reads complete at every second pclk edge from E - 2 - parity on. Every read must give the old count
   // or 0.
   task automatic trial(input int count, input logic [15:0] kept, input bit core_kept, input int parity);
     logic [15:0] gray;
@@ -284,6 +284,7 @@ module xeng_integration_tb;
     int unsigned seed;
     real period_ns;
     logic [31:0] data;
+    // the design's assertions judge nothing before the start-up reset
     $assertoff(0, dut);
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.51;

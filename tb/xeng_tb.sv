@@ -2182,8 +2182,8 @@ module xeng_tb;
         count++;
         if (count > 4 * WORDS) fatal("a block-set restarted with CTRL.enable set stopped");
       end
-      // sample_ready may fall once for each word of sample time 0
-      if (count > WORDS + 24) error($sformatf("a block-set restarted with CTRL.enable set took %0d cycles", count));
+      // 383 words, and sample_ready may fall once for each of the 24 words of sample time 0
+      if (count > WORDS - 1 + 24) error($sformatf("a block-set restarted with CTRL.enable set took %0d cycles", count));
     end
     wait_taken();
     wait_dumps();

@@ -125,7 +125,8 @@ bypass_candidate.rst (the bypass ECO built and judged on release 1.1's kit-updat
 (the test for a surviving mutant of the input unit's held bank length) and seed2_survivors.rst (the other
 survivors of the second bypass draw, and the bypass bench's test of a bypass committed apart from THRESHOLD),
 release_1_2_first.rst (the first release run of 1.2, whose bypass ECO stopped on a taken cell name, and the
-fix). history.rst holds the project's history up to release 1.0: the RTL freeze, the release 1.0
+fix), rtl_defects_tests.rst (the tests of the two repaired defects of the top's RTL, a restart by sample_first
+while CTRL.enable is clear and INTEGRATION torn by rst_n, on the defective and the repaired RTL). history.rst holds the project's history up to release 1.0: the RTL freeze, the release 1.0
 run and its antenna ECO stage, the weaknesses that release 1.1 addresses and the mutants that survived.
 
 The pictures xeng_part_placed.png and xeng_top_placed.png are drawn by `make pictures` (flow/layout_picture.py)

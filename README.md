@@ -84,8 +84,9 @@ The test command, which CI runs through .ci/run, is:
 
     make ci
 
-It checks that LANES accepts only 6 and 8, runs the reference model's self-checks, and holds the kit update's
-derived views to the kit's (`kit-views-test`, with its self-test). It then runs `signoff run --only
+It checks that LANES accepts only 6 and 8, runs the reference model's self-checks, holds the kit update's
+derived views to the kit's (`kit-views-test`, with its self-test), and reads INTEGRATION around rst_n with first
+stages of its synchronizers held (`integration-reset`, with its self-test). It then runs `signoff run --only
 lock,design,bench,coverage` and the mutants at both levels and on the bypass revision's patched sources, beside
 the flow. The flow takes the partition through
 synthesis and global placement, whose stages stop on an unconstrained endpoint, a constraint that matches nothing,
@@ -98,14 +99,14 @@ the top after the bypass ECO, and judges them. Five branches run side by side:
 - The partition: `signoff run signoff/xeng_part.toml`, scan shift, flat timing, clock tree and the stricter
   antenna check.
 - The top: `signoff run signoff/xeng_top.toml`, the final floorplan check, scan shift, four-state reset, idle
-  power, flat timing across both levels, clock tree and the stricter antenna check.
+  power, flat timing across both levels, clock tree, INTEGRATION around rst_n and the stricter antenna check.
 - The partition after the kit-update ECO: its own sign-off configuration, the derived views' test and the same
   own checks as `kit-*` targets (eco/kit_checks.mk).
 - The top after the kit-update ECO: its own sign-off configuration, the `kit-*` checks and `kit-banned`, which
   fails on any banned cell in an ECO database or netlist.
 - The top after the bypass ECO: signoff/xeng_top_bypass.toml and the same checks as `bypass-*` targets
-  (eco/bypass.mk), the four-state reset also on the patched RTL, and `bypass-banned` also on the equivalence
-  reference.
+  (eco/bypass.mk), the four-state reset also on the patched RTL, INTEGRATION around rst_n on the patched RTL,
+  and `bypass-banned` also on the equivalence reference.
 
 Each own check has a self-test that must see it fail on a bad input that it derives. `make signoff
 SIGNOFF_FLAGS=--release` gives each sign-off run the release bars. With eight flow threads the release 1.1 run
@@ -132,7 +133,7 @@ repository.
 
 | Path | Contents |
 |---|---|
-| rtl/, tb/ | SystemVerilog, one module per file, and the self-checking top-level testbench |
+| rtl/, tb/ | SystemVerilog, one module per file, the self-checking top-level testbench and the bench of the INTEGRATION check |
 | model/ | the Python reference model and its self-checks |
 | constraints/ | one SDC a level, modes func and shift |
 | flow/ | synthesis settings and the OpenROAD stages, by level |
@@ -170,5 +171,7 @@ not checked.
   rules are left out at both levels.
 - The stricter antenna check fails every marker, without sign-off's allowance up to 220. Diodes beside far
   gates follow OpenROAD's ratio without the driver (1,345 at the top).
+- The INTEGRATION check holds synchronizer stages inside the design, so it runs on the RTL as an own check.
+  Sign-off's mutants do not count it, and it has not run on a netlist (runs/rtl_defects_tests.rst).
 - Mutants that survive within the bar: 4 of 30 and 2 of 20 control at the top, 1 and 1 in the partition
   (runs/history.rst).

@@ -115,8 +115,8 @@ INTEGRATION from gray_seen, with core_running                   integration-rese
                                                                 first stage
 ==============================================================  ==================================================
 
-The bypass revision's draw holds one mutant of these lines, 109 (control), restart_held stuck at 1, which the
-resets run with seed 2 catches.
+The bypass revision's draw holds one mutant of these lines, 109 (control), restart_held stuck at 1. It holds
+sample_ready low for good, and the bench catches it.
 
 Results
 -------
@@ -140,12 +140,14 @@ coverage, lines / branches                           not run                    
 `make model-test`                                    not run                     PASS
 ===================================================  ==========================  ==========================
 
-The runs of the top's bench took 21.1 s of processor time together (18.7 s before, on a machine shared with a
-layout build), those of the bypass bench 38.0 s, close to sign-off's aim of 40 s. eco/bypass.patch was written
+The runs of the top's bench took 21.1 s of processor time together against 18.7 s before. The alignment run
+grew from 0.42 s to 0.77 s, and the rest is the load of the machine, which ran a layout build at the same time.
+The runs of the bypass bench took 38.0 s, close to sign-off's aim of 40 s. eco/bypass.patch was written
 again with `make bypass-diff`, and `make bypass-source` applies it without offset or fuzz, also to the repaired
 rtl/xeng_apb.sv. The top's mutants kept the survivors of the draw before this work (13, 18, 26 and 28, and the
 control mutants 93 and 99), and the bypass revision's draw left the same six changes (control 92 and 98 there).
-`make model-test` ran 17 tests and the bypass revision's model 20, all passing.
+Both mutant draws were run again on the final bench, with the same figures and survivors. `make model-test` ran
+17 tests and the bypass revision's model 20, all passing.
 
 Commands
 --------
@@ -153,7 +155,9 @@ Commands
 On the repair, from the clone's root: `make bench-top`, `make mutants-top`, `make bypass-source` (then
 `make bypass-diff` and `make bypass-source` again), `make bench-bypass`, `make mutants-bypass`, `make
 integration-reset`, `make integration-reset-selftest`, `make integration-reset-bypass` and `make model-test`,
-sign-off with two jobs for the benches and four for the mutants.
+sign-off with two jobs for the benches and four for the mutants. patch keeps a .orig copy of each file where a
+hunk needed an offset, and `make bypass-diff` would take those copies into the patch as new files, so we removed
+them from build/bypass/source first.
 
 On aef0be8, rtl/ was taken with `git show aef0be8:rtl/FILE` into build/defective/rtl. The alignment run was built
 there with the Verilator command of sign-off's bench build (build/checks/xeng_top.bench/bench/build.log.cmd) and

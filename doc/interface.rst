@@ -280,7 +280,7 @@ INTEGRATION reads 0 while the pclk side sees the core in reset, so a read around
 the old count or 0. In numbers: apb_pready is sampled high at the fourth rising pclk edge after presetn is
 released, so an access can complete at that edge. STATUS.loaded reads 0 in the first access after a
 minimum-length rst_n pulse. Although the core keeps its configuration and count through presetn, STATUS.loaded
-can read 0 for up to 140 ns and INTEGRATION for up to 160 ns after presetn is released.
+and INTEGRATION can read 0 in a read that completes up to 140 ns after presetn is released.
 
 Configuration handshake
 -----------------------

@@ -49,7 +49,7 @@ xeng_top,bench_vector_cycles,24
 xeng_top,cell_area_um2,435175
 xeng_top,core_area_um2,1.17647e+07
 xeng_top,die_area_um2,1.19197e+07
-xeng_top,excepted_endpoints,866
+xeng_top,excepted_endpoints,904
 xeng_top,exceptions,9
 xeng_top,hold_slack_ns,0.042623
 xeng_top,lane_cycles_per_vector,144

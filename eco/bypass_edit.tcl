@@ -187,7 +187,6 @@ set wait_low [cell {u_config/wait_count\[0\]$_DFF_PN0_}]
 set wait_high [cell {u_config/wait_count\[1\]$_DFF_PN0_}]
 set staged_enable [cell {u_config/staged_enable$_DFFE_PP_}]
 set enable_core [cell {u_config/enable$_DFFE_PN0P_}]
-set threshold_held [cell {u_blank/threshold_held\[0\]$_DFFE_PP_}]
 
 # CTRL ADDRESS DECODE
 # CTRL is the only register at address 0, so a selected access to it is psel with all twelve address bits low,
@@ -261,12 +260,21 @@ add_cell u_config/bypass_mux sg13g2_mux2_1 [list A0 $committed A1 $staged S $com
   [list $enable_core]
 
 # BLOCK-SET HOLD
-# bypass is held at word 0 of a block-set on the select of the THRESHOLD hold, whose mux takes the committed
-# THRESHOLD on A0, and carried with the word from stage 2 to the weight gate of stage 3, as THRESHOLD is.
-set threshold_mux [[pin_net $threshold_held D] getFirstOutput]
-if {$threshold_mux eq "NULL" || ![string match sg13g2_mux2_* [[[$threshold_mux getInst] getMaster] getName]]
-    || [[[pin_net [$threshold_mux getInst] A0] getFirstOutput] getInst] ne [cell {u_config/threshold\[0\]$_DFFE_PN0P_}]} {
-  fail "threshold_held\[0\] is not loaded by a mux from the committed THRESHOLD"
+# bypass is held at word 0 of a block-set on the select of the THRESHOLD hold, and carried with the word from
+# stage 2 to the weight gate of stage 3, as THRESHOLD is. Synthesis maps some bits of the hold to a mux and
+# others to and-or gates, so the select is taken from the first bit whose mux takes the committed bit on A0.
+set threshold_mux NULL
+foreach bit {0 1 2 3 4 5 6 7} {
+  set threshold_held [cell "u_blank/threshold_held\\\[$bit\\\]\$_DFFE_PP_"]
+  set driver [[pin_net $threshold_held D] getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_mux2_* [[[$driver getInst] getMaster] getName]]
+      && [[[pin_net [$driver getInst] A0] getFirstOutput] getInst] eq [cell "u_config/threshold\\\[$bit\\\]\$_DFFE_PN0P_"]} {
+    set threshold_mux $driver
+    break
+  }
+}
+if {$threshold_mux eq "NULL"} {
+  fail "no bit of threshold_held is loaded by a mux from the committed THRESHOLD"
 }
 set hold_next [new_net u_blank/bypass_held_next]
 set held [add_flop {u_blank/bypass_held$_DFFE_PP_} $hold_next tie $threshold_held [list $threshold_held]]

@@ -97,9 +97,9 @@ proc root_net {net} {
 }
 
 # The net that the given pin of the template cell has, or, where that net has its fanout limit, the nearest
-# such net of a cell within 150 um that comes from the same root and has room. Where none has, the net is
-# taken all the same: repair cannot buffer a net whose other loads are all start cells, so the fanout miss then
-# stops the final stage's limit check.
+# such net of a cell within 150 um that comes from the same root and has room, or else the first net with room
+# up the buffer tree that feeds it. Where none has, the net is taken all the same: repair cannot buffer a net
+# whose other loads are all start cells, so the fanout miss then stops the final stage's limit check.
 proc shared_net {template pin anchor} {
   global max_fanout
   set net [pin_net $template $pin]
@@ -123,11 +123,19 @@ proc shared_net {template pin anchor} {
       set best [list $candidate $distance]
     }
   }
-  if {$best eq {}} {
-    utl::warn FLW 304 "bypass: no net of the root of [$net getName] within 150 um has room for another load"
-    return $net
+  if {$best ne {}} {
+    return [lindex $best 0]
   }
-  return [lindex $best 0]
+  set upper $net
+  while {[set driver [$upper getFirstOutput]] ne "NULL"
+      && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+    set upper [pin_net [$driver getInst] A]
+    if {[loads $upper] < $max_fanout} {
+      return $upper
+    }
+  }
+  utl::warn FLW 304 "bypass: no net of the root of [$net getName] within 150 um has room for another load"
+  return $net
 }
 
 # The scan inputs that a flop's output reaches directly or through buffers (hold buffers on a scan hop, or

@@ -101,7 +101,14 @@ bypass candidate           xeng_top, bypass    sign-off        +0.161    n/a    
 1.2 first, top kit         xeng_top, kit       sign-off        +0.163    n/a      +0.043  0         0      n/a
 1.2 first, bypass          xeng_top, bypass    stopped         n/a       n/a      n/a     n/a       n/a    n/a
 1.2 first, bypass fixed    xeng_top, bypass    sign-off        +0.163    n/a      +0.045  n/a       0      441,017
-=========================  ==================  ==============  ========  =======  ======  ========  =====  =========
+repaired, top GR           xeng_top, base      global route    +0.07     0.00     +0.04   0         n/a    n/a
+repaired, top final        xeng_top, base      final           +0.12     0.00     +0.05   0         0      n/a
+repaired, partition        xeng_part, base     sign-off        +0.166    n/a      +0.027  0         0      n/a
+repaired, part. kit        xeng_part, kit      sign-off        +0.052    n/a      +0.056  0         0      n/a
+repaired, top, first       xeng_top, base      sign-off        +0.198    n/a      +0.046  0         0      n/a
+repaired, top              xeng_top, base      sign-off        +0.198    n/a      +0.046  0         0      n/a
+@@KITROW@@repaired, bypass, first    xeng_top, bypass    stopped         n/a       n/a      n/a     n/a       n/a    n/a
+@@BYPASSROW@@=========================  ==================  ==============  ========  =======  ======  ========  =====  =========
 
 The sign-off rows give sign-off's own worst slacks over both modes and the three corners, with its max-RC
 extraction; the top's sign-off row counts the DRC deck's markers. The top's global-route rows give the overflow after three or ten congestion iterations, judged
@@ -110,27 +117,30 @@ before each full run.
 Records: lane_count.rst (the two synthesis runs), placement.rst (the three placements), clock_tree.rst (the
 partition's clock tree and its macro clock lead), routing.rst (the partition's global and detailed routing),
 partition_signoff.rst (extraction, the ECO and both sign-off runs), top_floorplan_routing.rst (the top's tree and
-the floorplans that its global route called for), top_route_signoff.rst (the top's tree again, its routing, GDS
-and first sign-off run), top_closure.rst (the floorplan for the corner-turn crossings, the top's ECO and its
-second sign-off, with the partition's sign-off 3 on the new testbench), full_signoff.rst (one `make signoff` from a
-clean checkout, and the stricter antenna count), closure_rerun.rst (the fixes of the signed-off layouts' findings and
-the rerun of both levels), kit_update_eco.rst (the kit update's derived views and ECO), release_run.rst (the
-whole `make signoff` from a fresh clone), release_1_0_first.rst (the antenna ECO stage, tried in the earlier
-clone, the first uninterrupted `make signoff` with the release bars, whose kit-update top stopped, and the trials
-of its fixes), release_1_0.rst (the run that gave release 1.0), release_1_1.rst (the first candidate run of the
-release 1.1 flow), release_1_1_second.rst (the second candidate build, with the views' derated checks, the
-diodes beside far gates and the open net in extraction), release_1_1_release.rst (the run that gave release
-1.1), clock_layers.rst (three attempts at the top's clock nets below their layer range),
-bypass_candidate.rst (the bypass ECO built and judged on release 1.1's kit-updated top), length_mutant.rst
-(the test for a surviving mutant of the input unit's held bank length) and seed2_survivors.rst (the other
-survivors of the second bypass draw, and the bypass bench's test of a bypass committed apart from THRESHOLD),
-release_1_2_first.rst (the first release run of 1.2, whose bypass ECO stopped on a taken cell name, and the
-fix), rtl_defects_tests.rst (the tests of the two repaired defects of the top's RTL, a restart by sample_first
-while CTRL.enable is clear and INTEGRATION torn by rst_n, on the defective and the repaired RTL). history.rst holds the project's history up to release 1.0: the RTL freeze, the release 1.0
-run and its antenna ECO stage, the weaknesses that release 1.1 addresses and the mutants that survived.
+the floorplans that its global route called for), top_route_signoff.rst (the top's tree again, its routing, GDS and
+first sign-off run), top_closure.rst (the floorplan for the corner-turn crossings, the top's ECO and its second
+sign-off, with the partition's sign-off 3 on the new testbench), full_signoff.rst (one `make signoff` from a clean
+checkout, and the stricter antenna count), closure_rerun.rst (the fixes of the signed-off layouts' findings and the
+rerun of both levels), kit_update_eco.rst (the kit update's derived views and ECO), release_run.rst (the whole
+`make signoff` from a fresh clone), release_1_0_first.rst (the antenna ECO stage, tried in the earlier clone, the
+first uninterrupted `make signoff` with the release bars, whose kit-update top stopped, and the trials of its
+fixes), release_1_0.rst (the run that gave release 1.0), release_1_1.rst (the first candidate run of the release
+1.1 flow), release_1_1_second.rst (the second candidate build, with the views' derated checks, the diodes beside
+far gates and the open net in extraction), release_1_1_release.rst (the run that gave release 1.1),
+clock_layers.rst (three attempts at the top's clock nets below their layer range), bypass_candidate.rst (the bypass
+ECO built and judged on release 1.1's kit-updated top), length_mutant.rst (the test for a surviving mutant of the
+input unit's held bank length) and seed2_survivors.rst (the other survivors of the second bypass draw, and the
+bypass bench's test of a bypass committed apart from THRESHOLD), release_1_2_first.rst (the first release run of
+1.2, whose bypass ECO stopped on a taken cell name, and the fix), rtl_defects_tests.rst (the tests of the two
+repaired defects of the top's RTL, a restart by sample_first while CTRL.enable is clear and INTEGRATION torn by
+rst_n, on the defective and the repaired RTL) and top_mended_layout.rst (the top laid out again from the repaired
+RTL, with the kit-update and bypass ECOs on it, and their sign-off). history.rst holds the project's history up to
+release 1.0: the RTL freeze, the release 1.0 run and its antenna ECO stage, the weaknesses that release 1.1
+addresses and the mutants that survived.
 
 The pictures xeng_part_placed.png and xeng_top_placed.png are drawn by `make pictures` (flow/layout_picture.py)
 from the last placement of each level, and xeng_top_routed.png by `make pictures-final` from the top's final
 database of the first release 1.0 run, which drew the same picture, byte for byte, as the earlier release run's.
 The release 1.0 run's final DEF of the top is that run's. xeng_top_final.png, which the README shows, is drawn by
-`make pictures-gds` (flow/gds_picture.py) from the top's final GDS of the release 1.1 run.
+`make pictures-gds` (flow/gds_picture.py) from the top's final GDS of the layout of the repaired RTL
+(top_mended_layout.rst).

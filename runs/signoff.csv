@@ -90,14 +90,14 @@ xeng_top_kit_update,bench_vector_cycles,24
 xeng_top_kit_update,cell_area_um2,440043
 xeng_top_kit_update,core_area_um2,1.17647e+07
 xeng_top_kit_update,die_area_um2,1.19197e+07
-xeng_top_kit_update,excepted_endpoints,866
+xeng_top_kit_update,excepted_endpoints,904
 xeng_top_kit_update,exceptions,9
-xeng_top_kit_update,hold_slack_ns,0.043003
+xeng_top_kit_update,hold_slack_ns,0.0474
 xeng_top_kit_update,lane_cycles_per_vector,144
 xeng_top_kit_update,max_delays_ns,8
 xeng_top_kit_update,period_ns,8.51
 xeng_top_kit_update,power_mw,261.7
-xeng_top_kit_update,setup_slack_ns,0.163049
-xeng_top_kit_update,synth_cells,13871
+xeng_top_kit_update,setup_slack_ns,0.215715
+xeng_top_kit_update,synth_cells,13907
 xeng_top_kit_update,timed_endpoints,14756
-xeng_top_kit_update,wire_length_um,2.25464e+06
+xeng_top_kit_update,wire_length_um,2.25941e+06

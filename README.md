@@ -10,8 +10,8 @@ corner turn, scheduler, spine, dump merge and control. It uses 19 SRAM macros.
 
 ![xeng_top, drawn from its final GDS](runs/xeng_top_final.png)
 
-*The top's final GDS from the release 1.1 run, drawn by `make pictures-gds`: the top's cells in orange,
-the four partitions' cells in green, the SRAMs in blue.*
+*The top's final GDS from the layout of the repaired RTL (runs/top_mended_layout.rst), drawn by `make
+pictures-gds`: the top's cells in orange, the four partitions' cells in green, the SRAMs in blue.*
 
 The specification is in doc/: the plan (doc/plan.rst), the interface (doc/interface.rst), the integration notes
 (doc/integration.rst) and the design review table (doc/design_review.rst).
@@ -21,23 +21,23 @@ The specification is in doc/: the plan (doc/plan.rst), the interface (doc/interf
 Release 1.1, commit `4c7a3da`, is the signed-off release: one `make signoff SIGNOFF_FLAGS=--release` on a fresh
 clone with an empty build folder and HOME gave SIGNOFF PASS in all four configurations, and every own check
 passed, frozen and after the kit-update ECO (runs/release_1_1_release.rst). It keeps the RTL, outline, pins and
-macros of release 1.0 (commit `7b2f8f9`, runs/release_1_0.rst). Its flow prevents antennas without a gate list,
-gives the partition's views the derated input checks and the clock slew that the top gives them, judges the
-kit-update ECO on flat timing, models clock wires on the layers that they take, and mends loads that
-extraction leaves open (doc/design_review.rst, rows 27 to 34).
+macros of release 1.0 (commit `7b2f8f9`, runs/release_1_0.rst).
 
-Release 1.2 is in work and not yet made. It adds the bypass revision, CTRL bit 1 with which an observation is
-correlated without blanking while the trackers keep stepping (Hokiva-XENG interface, section Bypass revision), as a
-functional ECO on the kit-updated top, and routes the top's upper clock nets ahead of the rest so that they keep to
-their layers. The bypass ECO has been built and judged once, on release 1.1's kit-updated top
-(runs/bypass_candidate.rst); its figures stand in the column Bypass candidate below. The first release run of
-1.2, on commit `1745286`, gave SIGNOFF PASS with the release bars in the four frozen and kit-update
-configurations, and every own check of those passed, but the bypass ECO stopped in its second antenna pass on a
-cell name that the first pass had taken (runs/release_1_2_first.rst). The fix is in flow/route_steps.tcl. Run by
-hand with it on that run's kit-updated top, the bypass ECO added its 42 cells, routed 183 nets again and passed
-sign-off's frozen, equivalence, placement and slack groups and the ECO's five goals (+0.163 / +0.045 ns); that
-partial run left out the bench, so the locked throughput goal was not measured. The release run is to be made
-again.
+Since release 1.1 the top has gained the bypass revision, CTRL bit 1 with which an observation is correlated
+without blanking while the trackers keep stepping (Hokiva-XENG interface, section Bypass revision), as a
+functional ECO on the kit-updated top. Its RTL also carries two repairs: a block-set restarted by sample_first
+while CTRL.enable is 0 now waits for enable, and INTEGRATION reads 0 while pclk sees the core in reset, so that a
+reset can no longer tear the count (runs/rtl_defects_tests.rst). The partition is unchanged.
+
+The top was laid out again from the repaired RTL, and the kit-update and bypass ECOs ran on it, in one build of
+commit `c756ebd` (runs/top_mended_layout.rst). Sign-off passed the partition, frozen and after the kit update, the
+repaired frozen top (31 groups, once the crossing list named the new synchronizer's source as sign-off names it and
+the record row took the new count of excepted endpoints) and the kit-updated top (32 groups), as four make
+invocations on one build without the release bars. The bypass ECO has not yet been judged on this layout. The final
+floorplan check fails at the frozen and kit-updated tops: the scan stitcher does not take the new core-reset
+synchronizer's first stage for one, since its input comes from the reset tree, so that stage also drives a scan
+input elsewhere on its chain. In shift mode the same input is an unconstrained endpoint. Release 1.2 has not been
+made.
 
 signoff/pending holds a row for each open item, with its figure and cause. Every run is listed in runs/runs.rst,
 and runs/history.rst tells the project's history up to release 1.0.
@@ -45,36 +45,36 @@ and runs/history.rst tells the project's history up to release 1.0.
 ## Targets
 
 Where a cell holds two figures, the first is the frozen design's and the second the one after the kit-update ECO.
-Figures come from the release runs (runs/release_1_0.rst, runs/release_1_1_release.rst). The column Bypass
-candidate gives the top after the bypass ECO on release 1.1's kit-updated top (runs/bypass_candidate.rst).
+Release 1.1's figures come from its release run (runs/release_1_1_release.rst), the others from the layout of
+the repaired RTL (runs/top_mended_layout.rst). The partition is the same layout in both.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Bypass candidate | Check |
+| Target | Limit | Release 1.1 | Repaired top | Repaired top, bypass | Check |
 |---|---|---|---|---|---|
-| Lanes per partition | 6 or 8, nearest 15,000 instances | 6 (25,316 cells less buffers, 27,760 at 8) | same RTL | same RTL with the bypass patch | runs/lane_count.rst |
-| Throughput, vector_cycles x lanes | at most 144 | 24 x 6 = 144 | 24 x 6 = 144 | 24 x 6 = 144 | `make bench-top`, test=workload |
+| Lanes per partition | 6 or 8, nearest 15,000 instances | 6 (25,316 cells less buffers, 27,760 at 8) | same partition RTL | the bypass patch | runs/lane_count.rst |
+| Throughput, vector_cycles x lanes | at most 144 | 24 x 6 = 144 | 24 x 6 = 144 | 24 x 6 = 144 (bench of the patched sources) | `make bench-top`, test=workload |
 | One-block-set integrations | paced by the dump port | 1,728 cycles a block-set | 1,728 cycles | 1,728 cycles | `make bench-top`, test=lengths |
-| Line and branch coverage | 90% each | top 100% and 99.6%, partition 100% and 98.9% | the same | top 100% and 99.6% | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 95%, top 26 of 30 and 18 of 20 | the same | top 26 of 30 and 18 of 20 | sign-off mutants |
-| Partition sign-off, both modes | SIGNOFF PASS | PASS, 30 groups; PASS, 31 groups | PASS, 30 groups; PASS, 31 groups | the kit-update partition | `make signoff` |
-| Partition setup / hold | at least 0 | +0.181 / +0.018 ns; +0.058 / +0.032 ns | +0.166 / +0.027 ns; +0.052 / +0.056 ns | the same | sign-off |
-| Partition power, static IR drop | IR drop 0.5% of the 2% | 53.5 mW, 0.11%; 54.7 mW, 0.11% | 53.4 mW, 0.11%; 54.7 mW, 0.11% | the same | sign-off |
+| Line and branch coverage | 90% each | top 100% and 99.6%, partition 100% and 98.9% | the same | 100% and 99.6% | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 control | partition 96.7% and 95%, top 26 of 30 and 18 of 20 | the same | 26 of 30 and 18 of 20 | sign-off mutants |
+| Partition sign-off, both modes | SIGNOFF PASS | PASS, 30 groups; PASS, 31 groups | the same | the kit-update partition | `make signoff` |
+| Partition setup / hold | at least 0 | +0.166 / +0.027 ns; +0.052 / +0.056 ns | the same | the same | sign-off |
+| Partition power, static IR drop | IR drop 0.5% of the 2% | 53.4 mW, 0.11%; 54.7 mW, 0.11% | the same | the same | sign-off |
 | Partition DRC, LVS, antennas | clean | 0 markers, pass, 0; the same | the same | the same | sign-off |
-| Top sign-off, both modes | SIGNOFF PASS | PASS, 31 groups; PASS, 32 groups | PASS, 31 groups; PASS, 32 groups | FAIL, 30 of 32 groups: goals (nets_rerouted 187 against a first bound of 150, now 250) and record (no row yet) | `make signoff` |
-| Top setup / hold | at least 0 | +0.108 / +0.045 ns; +0.027 / +0.035 ns | +0.073 / +0.045 ns; +0.161 / +0.036 ns | +0.161 / +0.038 ns | sign-off |
-| Top power, static IR drop | IR drop 1.5% of the 2% | 257.3 mW, 0.13%; 263.1 mW, 0.14% | 255.8 mW, 0.12%; 261.7 mW, 0.13% | 261.7 mW, 0.13% | sign-off |
-| Top DRC, LVS, antennas | clean | 0 markers, pass, 0; the same | the same | 0 markers, pass, 0 | sign-off |
-| Antennas, stricter diode count | no gate over 200 | 0 at both levels, top after the antenna ECO stage; the same | 0 at both levels; the same | 0 at the top | `make antenna-part`, `make antenna-top`, `kit-` twins |
-| Partition flat timing, setup / hold | no negative slack | +0.466 / +0.027 ns; +0.058 / +0.032 ns | +0.437 / +0.026 ns; +0.052 / +0.056 ns | the kit-update partition | `make flat-timing-part` |
-| Flat timing across both levels | no negative slack | +0.282 / +0.037 ns; +0.001 / +0.035 ns | +0.251 / +0.039 ns; +0.052 / +0.036 ns | +0.052 / +0.038 ns | `make flat-timing` |
-| Partition insertion and skew | insertion at most 5.1 ns | 2.737 ns, 0.183 ns; 2.864 ns, 0.235 ns | 2.743 ns, 0.256 ns; 2.868 ns, 0.345 ns | the kit-update partition | `make clock-tree-part` |
-| Top clock tree, clk | insertion at most 4.5 ns (5.1 ns with the partition) | 3.701 ns, skew 0.587 ns; 3.862 ns, skew 0.653 ns | 3.739 ns, skew 0.595 ns; 3.920 ns, skew 0.673 ns | 3.920 ns, skew 0.676 ns | `make clock-tree` |
-| Hold buffers, chip | under 10% of cell area | 0.57%; 0.57% | 0.51%; 0.55% | 0.55% | `make clock-tree-part`, `make clock-tree` |
-| Top tree stage against global route | within 0.1 ns | 0.59 ns | 0.02 ns (-0.03 against -0.01 ns) | does not apply | flow logs |
-| Top clock wire below its range | clock range Metal4 to TopMetal1 | 155 nets over 20 um below the then Metal5 range, up to 1,474 um | 21 nets with 20 to 54 um at their pins (open) | 21 nets, as release 1.1 | `make clock-layers-top` |
-| Scan shift | every chain shifts | 20 chains; the same | 20 chains; the same | 20 chains, 4 and 2 flops more in chains 0 and 3 | `make scan-shift-part`, `make scan-shift-top` |
-| Four-state reset | no control output unknown after reset | pass; pass | pass; pass | pass on the patched RTL and the netlist | `make reset-x` |
-| Idle standard-cell power | at most 15% of full load | 4.3%; 4.3% | 4.4% (11.5 of 263.7 mW); 4.3% (11.7 of 270.6 mW) | 4.3% (11.7 of 270.6 mW) | `make idle-power` |
-| Floorplan check, final layouts | as planned; after the ECO, every macro and pin as frozen | every item at both levels; the same | every item at both levels; the same | every item (68) | `make check-final` |
+| Top sign-off, both modes | SIGNOFF PASS | PASS, 31 groups; PASS, 32 groups | PASS, 31 groups; PASS, 32 groups | not judged on this layout (open) | `make signoff` |
+| Top setup / hold | at least 0 | +0.073 / +0.045 ns; +0.161 / +0.036 ns | +0.198 / +0.046 ns; +0.216 / +0.047 ns | not judged | sign-off |
+| Top power, static IR drop | IR drop 1.5% of the 2% | 255.8 mW, 0.12%; 261.7 mW, 0.13% | 255.8 mW, 0.13%; 261.6 mW, 0.14% | not judged | sign-off |
+| Top DRC, LVS, antennas | clean | 0 markers, pass, 0; the same | 0 markers, pass, 0; the same | not judged | sign-off |
+| Antennas, stricter diode count | no gate over 200 | 0 at both levels; the same | 0 at both levels; the same | not judged | `make antenna-part`, `make antenna-top`, `kit-` twins |
+| Partition flat timing, setup / hold | no negative slack | +0.437 / +0.026 ns; +0.052 / +0.056 ns | the same | the kit-update partition | `make flat-timing-part` |
+| Flat timing across both levels | no negative slack | +0.251 / +0.039 ns; +0.052 / +0.036 ns | +0.373 / +0.040 ns; +0.052 / +0.047 ns | not judged | `make flat-timing` |
+| Partition insertion and skew | insertion at most 5.1 ns | 2.743 ns, 0.256 ns; 2.868 ns, 0.345 ns | the same | the kit-update partition | `make clock-tree-part` |
+| Top clock tree, clk | insertion at most 4.5 ns (5.1 ns with the partition) | 3.739 ns, skew 0.595 ns; 3.920 ns, skew 0.673 ns | 3.752 ns, skew 0.635 ns; 3.936 ns, skew 0.727 ns | not judged | `make clock-tree` |
+| Hold buffers, chip | under 10% of cell area | 0.51%; 0.55% | 0.54%; 0.59% | not judged | `make clock-tree-part`, `make clock-tree` |
+| Top clock wire below its range | clock range Metal4 to TopMetal1 | 21 nets with 20 to 54 um at their pins (open) | 5 nets, 28 to 65 um; 6 nets after the kit update (open) | not judged | `make clock-layers-top` |
+| Scan shift | every chain shifts | 20 chains; the same | 20 chains; the same | not judged | `make scan-shift-part`, `make scan-shift-top` |
+| Four-state reset | no control output unknown after reset | pass; pass | pass; pass | not judged | `make reset-x` |
+| INTEGRATION around rst_n | the old count or 0 | not checked (the tear was in the RTL) | pass, 96 reads in 12 trials | pass on the patched RTL | `make integration-reset` |
+| Idle standard-cell power | at most 15% of full load | 4.4% (11.5 of 263.7 mW); 4.3% (11.7 of 270.6 mW) | 4.4% (11.6 of 263.6 mW); 4.4% (11.9 of 270.5 mW) | not judged | `make idle-power` |
+| Floorplan check, final layouts | as planned; after the ECO, every macro and pin as frozen | every item at both levels; the same | fails scan/wrappers (open), every other item passes; the same, every macro and pin as frozen | not judged | `make check-final` |
 | Die aspect, channels, starting utilization | 1.6:1, at most 40 um, 52% | 1.600, 39.90 um, 52.2% | unchanged | unchanged | `make check-top`, `make check-part` |
 | Clock-path slew | only where the SDC limits it | does not apply | does not apply | does not apply | constraints/ |
 
@@ -145,33 +145,38 @@ repository.
 
 ## Open items
 
-signoff/pending holds each open item with its figure and cause, and the release 1.1 run record lists what was
-not checked.
+signoff/pending holds each open item with its figure and cause, and the run records list what was not checked.
 
-- Release 1.2 has not been made. In its first release run the bypass ECO stopped in round 1, so the bypass
-  configuration has been judged only as the candidate on release 1.1's kit-updated top.
-- In release 1.1, 21 top clock nets keep 20 to 54 um on Metal2 and Metal3 at their pins, below their Metal4 to
-  TopMetal1 range. The top route now routes them first. In the first release run of 1.2 one net is left,
-  partition_clock14684, with 42 um at the frozen top and 39 um after the kit update, which the top's ECO route
-  moved down (runs/release_1_2_first.rst; three attempts in runs/clock_layers.rst).
+- The new core-reset synchronizer of the APB slave takes its input from the reset tree behind the scan bypass, so
+  the scan stitcher and the final floorplan check do not find its first stage. That stage also drives a scan
+  input elsewhere on its chain, and `make check-final` fails on it at every top configuration (scan/wrappers).
+  In shift mode its input is also the one unconstrained endpoint of flat timing. Masking INTEGRATION with the
+  synchronized STATUS.loaded level, which falls with the same reset, needs no new synchronizer and would remove
+  both. It changes the top's RTL and needs another layout of the top.
+- The bypass ECO has not been judged on the repaired top. Its edit met two netlist shapes that the new synthesis
+  made, a THRESHOLD hold bit mapped to and-or gates and a full fanout buffer on the hold's select, and both are
+  mended, but the ECO with both fixes had not finished when this build ended (runs/top_mended_layout.rst).
+- Release 1.2 has not been made: no release run has been made on these commits.
+- Top clock nets below their layer range: 5 nets keep 28 to 65 um on Metal2 and Metal3 at the
+  repaired frozen top and 6 after the kit update, where the first release run of 1.2 left one of 42 um. The top
+  route routes the upper clock nets first, but that does not hold them on every placement
+  (runs/top_mended_layout.rst; three attempts in runs/clock_layers.rst).
 - The bypass bench cannot see the core's bypass between a reset and the reload of the configuration, since
   sample_ready stays low then. It sees a bypass committed apart from the other fields only where bypass clears
   early or sets late, within 4 to 16 cycles of the write (runs/seed2_survivors.rst).
 - The second bypass mutant draw (seed 2) keeps survivors 12, 20, 27 and 100. None changes what the interface
   fixes at the ports: 12 and 20 change no output, and 27 and 100 change only which partition leads a dump and,
   for 100, a dump one cycle earlier (runs/seed2_survivors.rst).
+- The INTEGRATION check holds synchronizer stages inside the design, so it runs on the RTL as an own check.
+  Sign-off's mutants do not count it, and it has not run on a netlist (runs/rtl_defects_tests.rst).
 - A partition's ECO reads no extraction and has no step for loads that extraction leaves open.
-- Flat margins after the kit update stand within 2 ps of their aims: setup +0.052 ns inside the partitions,
-  hold +0.036 ns.
-- The floorplan check shares its synchronizer search with the scan stitcher, so it would miss what the stitcher
-  misses (a synchronizer behind logic), and on the ECO it reads the kit's Liberty. Scan shift and four-state
-  reset simulate the kit's cell models, banned cells included; the banned-cell check finds none of those in the
-  ECO netlists.
+- The floorplan check shares its synchronizer search with the scan stitcher. At the top its count of
+  synchronizer wrappers catches a first stage that both miss, as above, but the partition's flat netlist has no
+  wrappers to count. On the ECO it reads the kit's Liberty. Scan shift and four-state reset simulate the
+  kit's cell models, banned cells included; the banned-cell check finds none of those in the ECO netlists.
 - The hand-off Liberty views have no pg_pin, and their area is the cells' and macros'. The kit's extra DRC
   rules are left out at both levels.
 - The stricter antenna check fails every marker, without sign-off's allowance up to 220. Diodes beside far
-  gates follow OpenROAD's ratio without the driver (1,345 at the top).
-- The INTEGRATION check holds synchronizer stages inside the design, so it runs on the RTL as an own check.
-  Sign-off's mutants do not count it, and it has not run on a netlist (runs/rtl_defects_tests.rst).
+  gates follow OpenROAD's ratio without the driver.
 - Mutants that survive within the bar: 4 of 30 and 2 of 20 control at the top, 1 and 1 in the partition
   (runs/history.rst).

@@ -61,9 +61,11 @@ says so.
        integration number synchronized bit by bit tore when it stepped.
      - high
      - Four-phase request and acknowledge, presetn synchronized into clk to block commits, a full reload after
-       every rst_n release, the integration number in Gray code, and stated minimum reset lengths.
+       every rst_n release, the integration number in Gray code and read as 0 while pclk sees the core reset,
+       and stated minimum reset lengths.
      - test=resets (each reset alone and both, at minimum length, from a random start, access in the first cycle
-       after release); test=handshake
+       after release); test=handshake; `make integration-reset` (first synchronizer stages held at the edge
+       where rst_n falls)
    * - 6
      - A length of 0 meant 256 block-sets and the 12-bit count wrapped at 4,096. A length changed from 10 to 4 at
        block-set 6 never matched an equality compare, so a first-block clear overwrote undumped totals.

@@ -107,8 +107,11 @@ repaired, partition        xeng_part, base     sign-off        +0.166    n/a    
 repaired, part. kit        xeng_part, kit      sign-off        +0.052    n/a      +0.056  0         0      n/a
 repaired, top, first       xeng_top, base      sign-off        +0.198    n/a      +0.046  0         0      n/a
 repaired, top              xeng_top, base      sign-off        +0.198    n/a      +0.046  0         0      n/a
-@@KITROW@@repaired, bypass, first    xeng_top, bypass    stopped         n/a       n/a      n/a     n/a       n/a    n/a
-@@BYPASSROW@@=========================  ==================  ==============  ========  =======  ======  ========  =====  =========
+repaired, top kit          xeng_top, kit       sign-off        +0.216    n/a      +0.047  0         0      n/a
+repaired, bypass, first    xeng_top, bypass    stopped         n/a       n/a      n/a     n/a       n/a    n/a
+repaired, bypass, second   xeng_top, bypass    ECO round 3     +0.103    n/a      +0.045  n/a       n/a    n/a
+repaired, bypass, third    xeng_top, bypass    ECO round 2     +0.104    n/a      +0.045  n/a       n/a    n/a
+=========================  ==================  ==============  ========  =======  ======  ========  =====  =========
 
 The sign-off rows give sign-off's own worst slacks over both modes and the three corners, with its max-RC
 extraction; the top's sign-off row counts the DRC deck's markers. The top's global-route rows give the overflow after three or ten congestion iterations, judged

@@ -1,5 +1,5 @@
 Top laid out again from the mended RTL
-=====================================
+======================================
 
 Two defects of the top's RTL were repaired in commit `4f467b1`: a block-set restarted by sample_first while
 CTRL.enable was 0 ran on to its end, and a reset of the core could tear the Gray integration number on its way to
@@ -8,7 +8,7 @@ for two repaired defects of the top RTL. The partition's RTL did not change. Thi
 the top from that RTL, the kit-update ECO and the bypass ECO on it, and their sign-off.
 
 We chose a new run of the top from its RTL over a functional ECO on the signed-off databases. The repair adds 19
-flip-flops and about 20 gates in the input unit and the APB slave, and the frozen flow rebuilds the top in about
+flip-flops and a few gates in the input unit and the APB slave, and the frozen flow rebuilds the top in about
 75 minutes, against a hand-written patch on three databases. The kit-update ECO and the bypass ECO then ran on the
 new top as they run in every build.
 
@@ -18,9 +18,10 @@ The run
 One build in a clean build folder (linked to a new folder under /var/cache), eight flow threads, the commits of
 this work checked out. The partition's stages and both partition sign-off branches ran first as one make
 (`signoff-part-branch signoff-kit-part-branch`). The top's flow started once the partition's timing views were
-written, its sign-off branch once its own views were, and the kit-update and bypass branches once the partition
-branches had ended, since they share the derived kit views with the partition's kit-update checks. The five
-branches of `make signoff` therefore ran as four make invocations on one build, without the release bars.
+written, and its sign-off branch once its own views were. The top's kit-update ECO followed the top's views, and
+the kit-updated top's sign-off branch waited until the partition branches had ended, since both rewrite the
+derived kit views. The bypass ECO followed the kit-update ECO. The five branches of `make signoff` therefore ran
+as four make invocations on one build, without the release bars.
 
 =========================  =========  ==========  ================================================================
 Stage                      xeng_part  xeng_top    Note
@@ -33,11 +34,11 @@ ECO                        19:58      21:17
 Final, GDS, timing views   20:04      21:22       top final: +0.12 ns setup, +0.05 ns hold
 Kit-update ECO             21:08      22:31       top: three rounds, see below
 Kit-update final, views    21:12      22:35
-Bypass ECO                            @@BYPASS@@
+Bypass ECO                            00:45       stopped twice, see below; the third attempt converged
 =========================  =========  ==========  ================================================================
 
-The partition's layout is the one of every build since release 1.1: its sign-off figures equal its committed
-rows of runs/signoff.csv, and both partition configurations passed their record groups unchanged.
+The partition's sign-off figures equal its committed rows of runs/signoff.csv, written from release 1.1's flow,
+and both partition configurations passed their record groups unchanged.
 
 First sign-off of the top
 -------------------------
@@ -166,8 +167,8 @@ mux. The edit now takes the select from the first THRESHOLD bit whose mux takes 
 as before if none does. Run alone on the kit-updated top, the edit added its 42 cells, and the ECO was started
 again.
 
-The second attempt passed the edit and its rounds, but did not converge: the second and third rounds' extraction
-read the same fanout miss, which no repair round could mend, and +0.104 / +0.045 ns:
+The second attempt passed the edit, but its rounds did not converge. The second and third rounds' extraction read
+the same fanout miss, which no repair round could mend, with +0.104 / +0.045 ns:
 
 ::
 
@@ -179,7 +180,19 @@ warning that no net of that root within 150 um had room. Repair cannot buffer a 
 cells. The edit now walks up the buffer tree that feeds the full net and takes the first net with room, and warns
 as before only where none has. Run alone on the kit-updated top, the edit then added its 42 cells with no warning
 and left no buffer-driven net over 8 loads. The second attempt was stopped in its third round's repair and the ECO
-started a third time with both fixes. @@BYPASSTHIRD@@
+started a third time with both fixes.
+
+In the third attempt the edit added its 42 cells without the warning, and the second round's extraction and flat
+timing found nothing to repair:
+
+::
+
+    kit_round_2.timing: setup 0.1041 hold 0.0447 violators 0
+    kit_round_2.verdict: clean, score 0.0097
+
+Flat timing of that result read +0.052 ns of setup at slow (inside a partition, as after the kit update) and
++0.047 ns of hold at fast. The final stage was running when this record was written, and the bypass
+configuration's sign-off and own checks had not started.
 
 Clock nets in their range
 -------------------------
@@ -210,8 +223,8 @@ What failed or was not checked
   the configuration and the record, and the top's sign-off ran again whole.
 - The final floorplan check fails at the frozen and kit-updated tops (scan/wrappers), as above.
 - The bypass configuration was not judged on this layout. Its ECO stopped twice on netlist shapes that the new
-  synthesis made, both now handled by the edit, and the third attempt had not finished when this record was
-  written. The bypass bench, coverage, mutants and INTEGRATION check ran on the patched sources (run record
+  synthesis made, both now handled by the edit. The third attempt converged in two rounds, but its sign-off and
+  own checks had not started when this record was written. The bypass bench, coverage, mutants and INTEGRATION check ran on the patched sources (run record
   Tests for two repaired defects of the top RTL).
 - The build began at commit `24d9dcf`. The later commits changed no input of the partition's or the frozen and
   kit-update tops' stages, whose stamps hash their inputs' contents: they added the tests, the crossing name,

@@ -154,8 +154,9 @@ signoff/pending holds each open item with its figure and cause, and the run reco
   synchronized STATUS.loaded level, which falls with the same reset, needs no new synchronizer and would remove
   both. It changes the top's RTL and needs another layout of the top.
 - The bypass ECO has not been judged on the repaired top. Its edit met two netlist shapes that the new synthesis
-  made, a THRESHOLD hold bit mapped to and-or gates and a full fanout buffer on the hold's select, and both are
-  mended, but the ECO with both fixes had not finished when this build ended (runs/top_mended_layout.rst).
+  made, a THRESHOLD hold bit mapped to and-or gates and a full fanout buffer on the hold's select. Both are
+  mended, and with both the ECO's rounds ended clean (+0.104 / +0.045 ns), but its sign-off and own checks had
+  not run when this build ended (runs/top_mended_layout.rst).
 - Release 1.2 has not been made: no release run has been made on these commits.
 - Top clock nets below their layer range: 5 nets keep 28 to 65 um on Metal2 and Metal3 at the
   repaired frozen top and 6 after the kit update, where the first release run of 1.2 left one of 42 um. The top

@@ -87,13 +87,21 @@ proc add_gate {name master inputs anchors} {
   return $output
 }
 
-# The root of a buffered net: its driver's input, through buffers and inverter pairs left out.
-proc root_net {net} {
+# The nets up the buffer tree that feeds a net, from the net itself to the input of its first buffer, inverter
+# pairs left out.
+proc buffer_tree_nets {net} {
+  set nets [list $net]
   while {[set driver [$net getFirstOutput]] ne "NULL"
       && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
     set net [pin_net [$driver getInst] A]
+    lappend nets $net
   }
-  return $net
+  return $nets
+}
+
+# The root of a buffered net: the last net of its buffer tree.
+proc root_net {net} {
+  lindex [buffer_tree_nets $net] end
 }
 
 # The net that the given pin of the template cell has, or, where that net has its fanout limit, the nearest
@@ -126,10 +134,7 @@ proc shared_net {template pin anchor} {
   if {$best ne {}} {
     return [lindex $best 0]
   }
-  set upper $net
-  while {[set driver [$upper getFirstOutput]] ne "NULL"
-      && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
-    set upper [pin_net [$driver getInst] A]
+  foreach upper [lrange [buffer_tree_nets $net] 1 end] {
     if {[loads $upper] < $max_fanout} {
       return $upper
     }

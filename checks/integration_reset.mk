@@ -12,7 +12,7 @@ integration-reset:
 	checks/integration_reset/integration_reset.sh $(INTEGRATION_RESET_DIR)/rtl $(INTEGRATION_RESET_BENCH) \
 	  $(call integration_reset_rtl,designs/xeng_top.json)
 
-# The selftest decodes INTEGRATION from the Gray synchronizers alone, without the third stage and the core reset's
+# The selftest decodes INTEGRATION from the Gray synchronizers alone, without the third stage and the loaded flag's
 # mask, which must fail with a count that never existed.
 INTEGRATION_RESET_BAD := $(INTEGRATION_RESET_DIR)/selftest/xeng_apb.sv
 
@@ -23,7 +23,7 @@ integration-reset-selftest:
 	  $(subst rtl/xeng_apb.sv,$(INTEGRATION_RESET_BAD),$(call integration_reset_rtl,designs/xeng_top.json)) \
 	  > $(INTEGRATION_RESET_DIR)/selftest/bad.log; status=$$?; tail -n 4 $(INTEGRATION_RESET_DIR)/selftest/bad.log; \
 	  if [ $$status -ne 0 ] && tail -n 1 $(INTEGRATION_RESET_DIR)/selftest/bad.log | grep -q '^FAIL integration_reset: .* reads '; then \
-	    echo "PASS integration_reset-selftest: the check fails on INTEGRATION decoded without the core reset's mask"; \
+	    echo "PASS integration_reset-selftest: the check fails on INTEGRATION decoded without the loaded flag's mask"; \
 	  else \
-	    echo "FAIL integration_reset-selftest: the check did not fail on INTEGRATION decoded without the core reset's mask"; exit 1; \
+	    echo "FAIL integration_reset-selftest: the check did not fail on INTEGRATION decoded without the loaded flag's mask"; exit 1; \
 	  fi

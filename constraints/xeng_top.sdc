@@ -110,13 +110,13 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 set_max_delay 8.0 -ignore_clock_latency -to [get_pins u_part*/rst_n]
 
 # CLOCK CROSSINGS
-# The configuration handshake, the synchronized presetn level, the core reset and the status and integration
-# number cross between the unrelated clocks. Bounding every crossing to less than one clk period keeps the held bus settled
+# The configuration handshake, the synchronized presetn level and the status and integration number cross
+# between the unrelated clocks. Bounding every crossing to less than one clk period keeps the held bus settled
 # before its synchronized request is seen, and a Gray-coded count moving by one code at a time.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Hold between unrelated clocks has no meaning.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# Status, acknowledge, core reset and integration number back to pclk, bounded as above.
+# Status, acknowledge and integration number back to pclk, bounded as above.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Hold between unrelated clocks has no meaning.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -20,7 +20,6 @@ module xeng_apb #(
   output logic [7:0]  held_mad_step,
   input  logic        acknowledge,
   input  logic        loaded,
-  input  logic        core_rst_n,
   input  logic [15:0] integration_gray
 );
 
@@ -65,17 +64,11 @@ module xeng_apb #(
   end
 
   // A reset of the core clears its Gray count on all bits at once, so the synchronized count can tear for a
-  // cycle. The count takes a third stage, and reads 0 while the core reset, synchronized in two stages, is seen.
-  logic        core_running;
+  // cycle. The count takes a third stage, and reads 0 while the synchronized loaded level is low. The same core
+  // reset clears loaded, so that level is low by the time a torn count reaches the third stage, and loaded rises
+  // again only after a commit, while the count is still 0.
   logic [15:0] gray_held;
   logic [15:0] integrations;
-
-  xeng_sync u_sync_core_reset (
-    .clk   (pclk),
-    .rst_n (rst_n),
-    .d     (core_rst_n),
-    .q     (core_running)
-  );
 
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -87,7 +80,7 @@ module xeng_apb #(
 
   always_comb begin
     for (int b = 0; b < 16; b++) begin
-      integrations[b] = core_running & ^(gray_held >> b);
+      integrations[b] = loaded_seen & ^(gray_held >> b);
     end
   end
 

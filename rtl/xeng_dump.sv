@@ -169,7 +169,7 @@ module xeng_dump (
   // INTEGRATIONS SENT
 
   // The Gray code changes one bit per integration and crosses to pclk bit by bit. The clear by rst_n changes
-  // several bits at once, so the pclk side reads 0 while it sees the core in reset.
+  // several bits at once, so the pclk side reads 0 while it sees loaded low, which the same reset clears.
   logic [15:0] sent;
 
   assign sent = dump_data[127:112] + 16'd1;

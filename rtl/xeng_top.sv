@@ -120,7 +120,6 @@ module xeng_top (
     .held_mad_step    (held_mad_step),
     .acknowledge      (acknowledge),
     .loaded           (loaded),
-    .core_rst_n       (core_rst_n),
     .integration_gray (integration_gray)
   );
 

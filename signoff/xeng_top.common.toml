@@ -109,5 +109,5 @@ extra_rules = false
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request", "u_config.acknowledge", "u_config.loaded", "u_dump.integration_gray", "u_core_reset.u_sync.q"]
-reason = "the configuration handshake and the loaded flag pass through two-stage synchronizers each way, and so does the core reset into pclk. The integration number crosses in Gray code, one bit changing in at least 864 cycles. The core reset clears it on several bits at once, and INTEGRATION reads 0 while pclk sees that reset, through the cycles in which the clear can be seen torn"
+from = ["u_apb.request", "u_config.acknowledge", "u_config.loaded", "u_dump.integration_gray"]
+reason = "the configuration handshake and the loaded flag pass through two-stage synchronizers each way. The integration number crosses in Gray code, one bit changing in at least 864 cycles. The core reset clears it on several bits at once; the same reset clears the loaded flag, and INTEGRATION takes a third pclk stage and reads 0 while the synchronized loaded flag is low, through the cycles in which the clear can be seen torn"

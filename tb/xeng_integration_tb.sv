@@ -157,11 +157,11 @@ module xeng_integration_tb;
 
   // RESET IN A SYNCHRONIZER'S WINDOW
 
-  // While keeping is high, the first stages picked by keep_gray and keep_core hold their value, as a first stage
+  // While keeping is high, the first stages picked by keep_gray and keep_loaded hold their value, as a first stage
   // that rst_n's clear reaches inside its setup and hold window may settle to its old value. The bench raises
   // keeping just before the pclk edge and drops it just after, so the stage keeps its value for that edge only.
   logic [15:0] keep_gray = '0;
-  bit          keep_core = 1'b0;
+  bit          keep_loaded = 1'b0;
   bit          keeping = 1'b0;
 
   for (genvar b = 0; b < 16; b++) begin : g_keep
@@ -176,11 +176,11 @@ module xeng_integration_tb;
   end
 
   always @(keeping) begin
-    if (keeping && keep_core) begin
-      force dut.u_apb.u_sync_core_reset.stage1 = 1'b1;
+    if (keeping && keep_loaded) begin
+      force dut.u_apb.u_sync_loaded.stage1 = 1'b1;
     end
     if (!keeping) begin
-      release dut.u_apb.u_sync_core_reset.stage1;
+      release dut.u_apb.u_sync_loaded.stage1;
     end
   end
 
@@ -202,10 +202,10 @@ module xeng_integration_tb;
   end
 
   // Dumps count one-block-set integrations, then asserts rst_n 0.4 ns before a pclk edge E while the stages in
-  // kept hold their old 1, and the core reset's first stage too with core_kept. INTEGRATION is read back to back,
+  // kept hold their old 1, and the loaded flag's first stage too with loaded_kept. INTEGRATION is read back to back,
   // so that reads complete at every second pclk edge from E - 2 - parity on. Every read must give the old count
   // or 0.
-  task automatic trial(input int count, input logic [15:0] kept, input bit core_kept, input int parity);
+  task automatic trial(input int count, input logic [15:0] kept, input bit loaded_kept, input int parity);
     logic [15:0] gray;
     logic [31:0] data;
     logic [31:0] values [READS];
@@ -242,7 +242,7 @@ module xeng_integration_tb;
     start = now_ns();
     edge_ns = start + 20.0 * real'(4 + parity);
     keep_gray = kept;
-    keep_core = core_kept;
+    keep_loaded = loaded_kept;
     reset_edge_ns = edge_ns;
     -> reset_start;
     #(2ns);
@@ -265,7 +265,7 @@ module xeng_integration_tb;
     while (!rst_n) @(posedge pclk);
 
     stages = $sformatf("Gray bits %b kept", kept[3:0]);
-    if (core_kept) stages = {stages, " with the core reset"};
+    if (loaded_kept) stages = {stages, " with the loaded flag"};
     for (int k = 0; k < READS; k++) begin
       offset = $rtoi((times[k] - edge_ns) / 20.0 + (times[k] > edge_ns ? 0.5 : -0.5));
       reads_checked++;

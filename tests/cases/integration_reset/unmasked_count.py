@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 # Copies xeng_apb.sv with INTEGRATION decoded straight from the Gray synchronizers, without the third stage and
-# without the mask of the synchronized core reset. Fails when the decode is not found, so a selftest never runs on
+# without the mask of the synchronized loaded flag. Fails when the decode is not found, so a selftest never runs on
 # an unchanged copy.
 import sys
 
 source, target = sys.argv[1], sys.argv[2]
-decode = "integrations[b] = core_running & ^(gray_held >> b);"
+decode = "integrations[b] = loaded_seen & ^(gray_held >> b);"
 
 text = open(source).read()
 if text.count(decode) != 1:

@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/route_steps.tcl
+source flow/xeng_top/diode_names.tcl
 source flow/extracted_slew.tcl
 source flow/open_nets.tcl
 
@@ -66,4 +67,5 @@ puts "eco: [llength $changed] cells new or resized, [llength $rerouted] nets and
 # ROUTING
 route_detail 5_3_eco {-droute_end_iter 19} {-droute_end_iter 3}
 check_placement -verbose
+close_diode_name_gaps
 write_db $run_dir/5_3_eco.odb

@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/route_steps.tcl
+source flow/xeng_top/diode_names.tcl
 
 set step [open_route_step]
 if {$step eq "global"} {
@@ -93,11 +94,13 @@ if {$step eq "global"} {
 
   # UPPER CLOCK NETS
   route_upper_clock_nets
+  close_diode_name_gaps
   write_db $run_dir/5_1_grt.odb
 } else {
   # DETAILED ROUTE
   # The route is held to 20 iterations (0 to 19), so that a route that does not converge ends and its markers
   # reach the sign-off decks. A route after antenna repair gets 3 iterations.
   route_detail 5_2_route {-droute_end_iter 19} {-droute_end_iter 3}
+  close_diode_name_gaps
   write_db $run_dir/5_2_route.odb
 }

@@ -143,6 +143,46 @@ proc shared_net {template pin anchor} {
   return $net
 }
 
+# The select of a register that loads a source register's output while its select is 0 and holds its own
+# output while it is 1, as a cell and the pin that carries the select. Synthesis maps such a load to a mux
+# (A0 the source, S the select) or to an or-and-invert gate: o21ai with A1 the inverted source, A2 the select and
+# B1 a nand2 of the select and the register's own output, which gives the source for a select of 0 and the
+# register's output for 1. Returns NULL and an empty pin for any other shape.
+proc hold_select {register source} {
+  set driver [[pin_net $register D] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return {NULL {}}
+  }
+  set gate [$driver getInst]
+  set master [[$gate getMaster] getName]
+  set source_net [pin_net $source Q]
+  if {[string match sg13g2_mux2_* $master] && [pin_net $gate A0] eq $source_net} {
+    return [list $gate S]
+  }
+  if {![string match sg13g2_o21ai_* $master]} {
+    return {NULL {}}
+  }
+  set inverter [[pin_net $gate A1] getFirstOutput]
+  set nand [[pin_net $gate B1] getFirstOutput]
+  if {$inverter eq "NULL" || $nand eq "NULL"
+      || ![string match sg13g2_inv_* [[[$inverter getInst] getMaster] getName]]
+      || [pin_net [$inverter getInst] A] ne $source_net
+      || ![string match sg13g2_nand2_* [[[$nand getInst] getMaster] getName]]} {
+    return {NULL {}}
+  }
+  set select [pin_net $gate A2]
+  set inputs [list [pin_net [$nand getInst] A] [pin_net [$nand getInst] B]]
+  set own [pin_net $register Q]
+  if {[lsearch -exact $inputs $own] < 0} {
+    return {NULL {}}
+  }
+  set other [lindex $inputs [expr {1 - [lsearch -exact $inputs $own]}]]
+  if {[root_net $other] ne [root_net $select]} {
+    return {NULL {}}
+  }
+  return [list $gate A2]
+}
+
 # The scan inputs that a flop's output reaches directly or through buffers (hold buffers on a scan hop, or
 # fanout buffers that the output shares with its function).
 proc scan_inputs {net} {
@@ -221,22 +261,21 @@ set control_write [add_gate u_apb/bypass_write sg13g2_and4_1 [list A $control_se
   C [port_net apb_pwrite] D [pin_net $ready Q]] $apb_anchors]
 
 # CTRL.BYPASS AND ITS HELD COPY
-# The held copy loads on the same select as held_enable, whose mux takes CTRL.enable on A0.
+# The held copy loads on the same select as held_enable (hold_select).
 set bypass_next [new_net u_apb/bypass_next]
 set bypass [add_flop {u_apb/bypass$_DFFE_PN0P_} $bypass_next [shared_net $enable_apb RESET_B $enable_apb] $enable_apb \
   $apb_anchors]
 add_cell u_apb/bypass_mux sg13g2_mux2_1 [list A0 $bypass A1 [port_net "apb_pwdata\[1\]"] S $control_write \
   X $bypass_next] $apb_anchors
 
-set held_mux [[pin_net $held_enable D] getFirstOutput]
-if {$held_mux eq "NULL" || ![string match sg13g2_mux2_* [[[$held_mux getInst] getMaster] getName]]
-    || [pin_net [$held_mux getInst] A0] ne [pin_net $enable_apb Q]} {
-  fail "held_enable is not loaded by a mux from CTRL.enable"
+lassign [hold_select $held_enable $enable_apb] held_gate held_pin
+if {$held_gate eq "NULL"} {
+  fail "held_enable is loaded from CTRL.enable neither by a mux nor by an or-and-invert gate"
 }
 set held_next [new_net u_apb/held_bypass_next]
 set held_bypass [add_flop {u_apb/held_bypass$_DFFE_PN0P_} $held_next [shared_net $held_enable RESET_B $held_enable] \
   [cell {u_apb/bypass$_DFFE_PN0P_}] [list $held_enable]]
-add_cell u_apb/held_bypass_mux sg13g2_mux2_1 [list A0 $bypass A1 $held_bypass S [shared_net [$held_mux getInst] S $held_enable] \
+add_cell u_apb/held_bypass_mux sg13g2_mux2_1 [list A0 $bypass A1 $held_bypass S [shared_net $held_gate $held_pin $held_enable] \
   X $held_next] [list $held_enable]
 
 # CTRL READ

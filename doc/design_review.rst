@@ -61,7 +61,7 @@ says so.
        integration number synchronized bit by bit tore when it stepped.
      - high
      - Four-phase request and acknowledge, presetn synchronized into clk to block commits, a full reload after
-       every rst_n release, the integration number in Gray code and read as 0 while pclk sees the core reset,
+       every rst_n release, the integration number in Gray code and read as 0 while pclk sees STATUS.loaded low,
        and stated minimum reset lengths.
      - test=resets (each reset alone and both, at minimum length, from a random start, access in the first cycle
        after release); test=handshake; `make integration-reset` (first synchronizer stages held at the edge

@@ -276,11 +276,11 @@ committed a fresh copy after release. STATUS.busy clears once the core has commi
 
 STATUS.loaded and INTEGRATION cross from clk. Counted from the clk edge at which the core's value changes to the
 pclk edge that completes the read, STATUS.loaded lags the core by up to 4 pclk cycles and INTEGRATION by up to 5.
-INTEGRATION reads 0 while the pclk side sees the core in reset, so a read around an assertion of rst_n returns
-the old count or 0. In numbers: apb_pready is sampled high at the fourth rising pclk edge after presetn is
-released, so an access can complete at that edge. STATUS.loaded reads 0 in the first access after a
-minimum-length rst_n pulse. Although the core keeps its configuration and count through presetn, STATUS.loaded
-and INTEGRATION can read 0 in a read that completes up to 140 ns after presetn is released.
+INTEGRATION reads 0 while the pclk side sees STATUS.loaded at 0, which rst_n clears together with the count, so a
+read around an assertion of rst_n returns the old count or 0. In numbers: apb_pready is sampled high at the fourth
+rising pclk edge after presetn is released, so an access can complete at that edge. STATUS.loaded reads 0 in the
+first access after a minimum-length rst_n pulse. Although the core keeps its configuration and count through
+presetn, STATUS.loaded and INTEGRATION can read 0 in a read that completes up to 140 ns after presetn is released.
 
 Configuration handshake
 -----------------------

@@ -167,9 +167,9 @@ The pclk side starts a transfer after any accepted write, after its own reset, a
 STATUS.loaded level from clk is low, which it is from rst_n until the first commit. STATUS.loaded crosses to pclk
 as a level through a two-stage synchronizer. The integration number crosses as a 16-bit Gray code, bit by bit
 through two-stage synchronizers and a third register stage. The core reset clears the code on several bits at
-once, which the synchronizers can catch torn for a cycle, so the core reset also crosses through a two-stage
-synchronizer and INTEGRATION reads 0 while pclk sees it. The extra stage keeps the torn cycles behind that
-reset.
+once, which the synchronizers can catch torn for a cycle. The same reset clears STATUS.loaded, and INTEGRATION
+reads 0 while the synchronized STATUS.loaded level is low. The extra stage keeps the torn cycles behind that low
+level, and STATUS.loaded rises again only after the first commit, while the count is still 0.
 
 Partition
 ---------

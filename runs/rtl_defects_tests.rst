@@ -1,10 +1,11 @@
 Tests for two repaired defects of the top RTL
 ==============================================
 
-Commit 4f467b1 repairs two defects of the top's RTL at aef0be8: a block-set restarted by sample_first ran on
-while CTRL.enable was 0, and INTEGRATION could read a count that never existed when rst_n cleared the Gray count
-inside a pclk setup window. The bench had no test that could show either. We wrote a test for each from the
-interface, saw each fail on aef0be8's RTL and pass on the repair, frozen and in the bypass revision.
+Commits 4f467b1 and ac216cd repair two defects of the top's RTL at aef0be8: a block-set restarted by
+sample_first ran on while CTRL.enable was 0, and INTEGRATION could read a count that never existed when rst_n
+cleared the Gray count inside a pclk setup window. The bench had no test that could show either. We wrote a test
+for each from the interface, saw each fail on aef0be8's RTL and pass on the repair, frozen and in the bypass
+revision.
 
 Restart by sample_first while CTRL.enable is clear
 --------------------------------------------------
@@ -53,13 +54,21 @@ INTEGRATION counts the integrations sent since rst_n was released and lags the c
 (Hokiva-XENG interface, section APB registers), so around rst_n a read gives the old count or 0. In aef0be8 rst_n
 clears u_dump.integration_gray on all bits at once, and u_apb synchronizes the 16 bits one by one. If rst_n
 falls in the setup window of a pclk edge E, some first stages keep their old bit, and 10 integrations (Gray 1111)
-with bits 3 and 0 kept read as 14. The repair adds a third stage and reads 0 while the synchronized core reset
-(u_apb.u_sync_core_reset) is low.
+with bits 3 and 0 kept read as 14. The repair adds a third stage and reads 0 while the synchronized loaded flag
+(u_apb.u_sync_loaded, STATUS.loaded) is low. rst_n clears u_config.loaded with the count, so that level is low
+by the time a torn count reaches the third stage, and loaded rises again only after a commit, while the count is
+still 0.
+
+The first form of the repair (4f467b1) masked the count with a new two-stage synchronizer of the core reset
+(u_apb.u_sync_core_reset). Its input came from the core reset tree behind the scan bypass, so the floorplan
+check's search for first stages missed it, the scan stitcher chained its first stage into another flop's scan
+input, and `make check-final` failed on scan/wrappers (Top layout after the RTL repairs, first build). ac216cd
+replaces that synchronizer with the loaded flag's, which the design already had.
 
 A zero-delay simulation clears every stage alike, so the bench holds chosen first stages at their old value for
 edge E: rst_n falls 0.4 ns before E, the stages are forced from 0.2 ns before E to 0.2 ns after and then released.
 Twelve trials dump 2, 3, 5 or 10 integrations of one block-set, keep Gray bits 1001, 0110, 0010, 0101, all or
-none, seven of them also keep the first stage of u_sync_core_reset, and read INTEGRATION back to back, so that reads
+none, seven of them also keep the first stage of u_sync_loaded, and read INTEGRATION back to back, so that reads
 complete at every second pclk edge, from E - 2 or E - 3 to E + 12 or E + 11. Every read must give the old count or
 0, the first the old count and the last 0.
 
@@ -80,14 +89,17 @@ models and the clock-gate model that checks/idle_power/liberty_models.py writes 
 synchronizers without the third stage and the mask, which must fail. `make integration-reset-bypass` runs it on
 the patched RTL and bench. The three targets run in `make ci` and among the own checks of `make signoff`.
 
-aef0be8 has no u_sync_core_reset, so its run used a copy of the bench without the two lines that force that stage
-(the trials that name the core reset ran without it):
+On aef0be8 the bench of ac216cd fails:
 
 ::
 
     ERROR 303786.708 ns: INTEGRATION reads 14 at pclk edge E+3, after 10 integrations (Gray bits 1001 kept)
+    ERROR 607066.708 ns: INTEGRATION reads 14 at pclk edge E+3, after 10 integrations (Gray bits 1001 kept with
+    the loaded flag)
     ERROR 910346.708 ns: INTEGRATION reads 4 at pclk edge E+3, after 10 integrations (Gray bits 0110 kept)
     ERROR 1095986.708 ns: INTEGRATION reads 3 at pclk edge E+3, after 2 integrations (Gray bits 0010 kept)
+    ERROR 1208006.708 ns: INTEGRATION reads 6 at pclk edge E+3, after 5 integrations (Gray bits 0101 kept with
+    the loaded flag)
     FAIL integration_reset: 5 errors, first: INTEGRATION reads 14 at pclk edge E+3, after 10 integrations (Gray
     bits 1001 kept)
 
@@ -98,7 +110,8 @@ Faults in the repaired lines
 ----------------------------
 
 The default mutant draw of the top puts no mutant in the repaired lines. We made four faults there by hand, each
-in a copy of the repaired RTL, and ran the test that covers it once:
+in a copy of the repaired RTL, and ran the test that covers it once (the restart faults on 4f467b1, the
+INTEGRATION faults on ac216cd):
 
 ==============================================================  ==================================================
 Copy                                                            Result
@@ -108,11 +121,11 @@ restart_held_next = ~enable & restart (the hold not kept)       alignment run: s
 restart_held_next = restart_held | restart (enable not read)    alignment run stopped by its watchdog at 3 ms:
                                                                 a restart with enable set is held too, so an
                                                                 earlier phase of the run already stalls
-INTEGRATION from gray_held alone, without core_running          integration-reset: reads 14, 4, 3 and 6 at E+4,
+INTEGRATION from gray_held alone, without loaded_seen           integration-reset: reads 14, 4, 3 and 6 at E+4,
                                                                 5 errors
-INTEGRATION from gray_seen, with core_running                   integration-reset: reads 14 and 6 at E+3, 2
-                                                                errors, only in trials that keep the core reset's
-                                                                first stage
+INTEGRATION from gray_seen, with loaded_seen                    integration-reset: reads 14 and 6 at E+3, 2
+                                                                errors, only in trials that keep the loaded
+                                                                flag's first stage
 ==============================================================  ==================================================
 
 The bypass revision's draw holds one mutant of these lines, 109 (control), restart_held stuck at 1. It holds
@@ -149,6 +162,11 @@ control mutants 93 and 99), and the bypass revision's draw left the same six cha
 Both mutant draws were run again on the final bench, with the same figures and survivors. `make model-test` ran
 17 tests and the bypass revision's model 20, all passing.
 
+On ac216cd the sign-off runs of the second layout gave the top the same bench, coverage and mutant figures, frozen
+and after the kit update: 16 of 16 bench items, lines 100% and branches 99.6%, mutants 26 of 30 and 18 of 20
+control. `make integration-reset` and its bypass twin passed with 96 reads in 12 trials, and the self-test read 14
+on its copy without the mask.
+
 Commands
 --------
 
@@ -163,7 +181,8 @@ On aef0be8, rtl/ was taken with `git show aef0be8:rtl/FILE` into build/defective
 there with the Verilator command of sign-off's bench build (build/checks/xeng_top.bench/bench/build.log.cmd) and
 its SRAM models, and run as `bench +verilator+seed+1 +test=alignment +seed=9 +period_ns=8.51`. The INTEGRATION
 run was `checks/integration_reset/integration_reset.sh WORK BENCH_COPY FILES...`, with the copy made by `sed
-'/u_sync_core_reset/d' tb/xeng_integration_tb.sv`. The LANES 8 copies of both revisions took rtl/xeng_pkg.sv
+'/u_sync_core_reset/d' tb/xeng_integration_tb.sv` at 4f467b1; at ac216cd the bench runs on aef0be8 unchanged,
+since u_sync_loaded is there too. The LANES 8 copies of both revisions took rtl/xeng_pkg.sv
 through the sed of tests/check_lanes.sh. The faults of the table above were made the same way, one line each.
 
 What failed or went unchecked
@@ -172,10 +191,11 @@ What failed or went unchecked
 - Neither test is a new entry of the bench's plusargs in designs/xeng_top.json. The bench has the twelve runs that
   sign-off allows, and the INTEGRATION trials reach inside the design, which no sign-off bench may do.
 - The INTEGRATION check runs on the RTL only. Sign-off's mutants do not count it, and a drawn mutant that shows
-  only under a held first stage (core_running stuck at 1, say) would survive the bench: without metastability it
-  only makes INTEGRATION read 0 one pclk cycle later, which the interface allows.
-- The alignment trials have not run on a netlist, since gatesim needs the layouts of a `make signoff`, which was
-  not run on the repaired RTL.
+  only under a held first stage (the mask left out of the decode, say) would survive the bench: without
+  metastability it only makes INTEGRATION read 0 one pclk cycle later, which the interface allows.
+- The alignment trials ran on netlists only in sign-off's gatesim of the second layout, at ac216cd: test=alignment
+  passed on the top's synthesized and final netlists, frozen and after the kit update (run record Top laid out
+  again with the loaded-flag mask).
 - The 407-cycle bound reads "falls for a cycle now and then during the 24 words of sample time 0" as at most once
   a word.
 - The LANES 8 run was one run of the alignment run by hand, with a copy of rtl/xeng_pkg.sv made as

@@ -111,6 +111,15 @@ repaired, top kit          xeng_top, kit       sign-off        +0.216    n/a    
 repaired, bypass, first    xeng_top, bypass    stopped         n/a       n/a      n/a     n/a       n/a    n/a
 repaired, bypass, second   xeng_top, bypass    ECO round 3     +0.103    n/a      +0.045  n/a       n/a    n/a
 repaired, bypass, third    xeng_top, bypass    ECO round 2     +0.104    n/a      +0.045  n/a       n/a    n/a
+loaded mask, partition     xeng_part, base     sign-off        +0.166    n/a      +0.027  0         0      n/a
+loaded mask, part. kit     xeng_part, kit      sign-off        +0.052    n/a      +0.056  0         0      n/a
+loaded mask, top route     xeng_top, base      stopped         n/a       n/a      n/a     0         n/a    n/a
+loaded mask, top GR        xeng_top, base      global route    +0.11     0.00     +0.04   0         n/a    n/a
+loaded mask, top final     xeng_top, base      final           +0.06     0.00     +0.05   0         0      n/a
+loaded mask, top           xeng_top, base      sign-off        +0.058    n/a      +0.048  0         0      n/a
+loaded mask, top kit       xeng_top, kit       sign-off        +0.352    n/a      +0.042  0         0      n/a
+loaded mask, bypass 1      xeng_top, bypass    stopped         n/a       n/a      n/a     n/a       n/a    n/a
+loaded mask, bypass        xeng_top, bypass    sign-off        +0.351    n/a      +0.042  n/a       0      439,667
 =========================  ==================  ==============  ========  =======  ======  ========  =====  =========
 
 The sign-off rows give sign-off's own worst slacks over both modes and the three corners, with its max-RC
@@ -136,8 +145,10 @@ input unit's held bank length) and seed2_survivors.rst (the other survivors of t
 bypass bench's test of a bypass committed apart from THRESHOLD), release_1_2_first.rst (the first release run of
 1.2, whose bypass ECO stopped on a taken cell name, and the fix), rtl_defects_tests.rst (the tests of the two
 repaired defects of the top's RTL, a restart by sample_first while CTRL.enable is clear and INTEGRATION torn by
-rst_n, on the defective and the repaired RTL) and top_mended_layout.rst (the top laid out again from the repaired
-RTL, with the kit-update and bypass ECOs on it, and their sign-off). history.rst holds the project's history up to
+rst_n, on the defective and the repaired RTL), top_mended_layout.rst (the top laid out again from the repaired
+RTL, with the kit-update and bypass ECOs on it, and their sign-off) and top_loaded_mask_layout.rst (the second
+layout of the repaired top, with INTEGRATION masked by the loaded flag, the diode-name crash of its detailed route,
+the ECOs and their sign-off). history.rst holds the project's history up to
 release 1.0: the RTL freeze, the release 1.0 run and its antenna ECO stage, the weaknesses that release 1.1
 addresses and the mutants that survived.
 
@@ -145,5 +156,5 @@ The pictures xeng_part_placed.png and xeng_top_placed.png are drawn by `make pic
 from the last placement of each level, and xeng_top_routed.png by `make pictures-final` from the top's final
 database of the first release 1.0 run, which drew the same picture, byte for byte, as the earlier release run's.
 The release 1.0 run's final DEF of the top is that run's. xeng_top_final.png, which the README shows, is drawn by
-`make pictures-gds` (flow/gds_picture.py) from the top's final GDS of the layout of the repaired RTL
-(top_mended_layout.rst).
+`make pictures-gds` (flow/gds_picture.py) from the top's final GDS of the second layout of the repaired RTL
+(top_loaded_mask_layout.rst).

@@ -7,6 +7,10 @@ pclk, so that INTEGRATION read a count that never existed. The tests that show b
 for two repaired defects of the top RTL. The partition's RTL did not change. This record covers the new layout of
 the top from that RTL, the kit-update ECO and the bypass ECO on it, and their sign-off.
 
+The floorplan check's miss and the bypass configuration left open here were closed by the second layout of the
+repaired top, which masks INTEGRATION with the loaded flag (run record Top laid out again with the loaded-flag
+mask).
+
 We chose a new run of the top from its RTL over a functional ECO on the signed-off databases. The repair adds 19
 flip-flops and a few gates in the input unit and the APB slave, and the frozen flow rebuilds the top in about
 75 minutes, against a hand-written patch on three databases. The kit-update ECO and the bypass ECO then ran on the

@@ -10,7 +10,7 @@ corner turn, scheduler, spine, dump merge and control. It uses 19 SRAM macros.
 
 ![xeng_top, drawn from its final GDS](runs/xeng_top_final.png)
 
-*The top's final GDS from the layout of the repaired RTL (runs/top_mended_layout.rst), drawn by `make
+*The top's final GDS from the layout of the repaired RTL (runs/top_loaded_mask_layout.rst), drawn by `make
 pictures-gds`: the top's cells in orange, the four partitions' cells in green, the SRAMs in blue.*
 
 The specification is in doc/: the plan (doc/plan.rst), the interface (doc/interface.rst), the integration notes
@@ -26,18 +26,17 @@ macros of release 1.0 (commit `7b2f8f9`, runs/release_1_0.rst).
 Since release 1.1 the top has gained the bypass revision, CTRL bit 1 with which an observation is correlated
 without blanking while the trackers keep stepping (Hokiva-XENG interface, section Bypass revision), as a
 functional ECO on the kit-updated top. Its RTL also carries two repairs: a block-set restarted by sample_first
-while CTRL.enable is 0 now waits for enable, and INTEGRATION reads 0 while pclk sees the core in reset, so that a
-reset can no longer tear the count (runs/rtl_defects_tests.rst). The partition is unchanged.
+while CTRL.enable is 0 now waits for enable, and INTEGRATION reads 0 while the synchronized STATUS.loaded level is
+low, which the same reset clears, so that a reset can no longer tear the count (runs/rtl_defects_tests.rst). The
+partition is unchanged.
 
 The top was laid out again from the repaired RTL, and the kit-update and bypass ECOs ran on it, in one build of
-commit `c756ebd` (runs/top_mended_layout.rst). Sign-off passed the partition, frozen and after the kit update, the
-repaired frozen top (31 groups, once the crossing list named the new synchronizer's source as sign-off names it and
-the record row took the new count of excepted endpoints) and the kit-updated top (32 groups), as four make
-invocations on one build without the release bars. The bypass ECO has not yet been judged on this layout. The final
-floorplan check fails at the frozen and kit-updated tops: the scan stitcher does not take the new core-reset
-synchronizer's first stage for one, since its input comes from the reset tree, so that stage also drives a scan
-input elsewhere on its chain. In shift mode the same input is an unconstrained endpoint. Release 1.2 has not been
-made.
+commits `ac216cd` to `c832d86` (runs/top_loaded_mask_layout.rst). Sign-off passed every configuration: the
+partition frozen and after the kit update (30 and 31 groups), the repaired top frozen (31), after the kit update
+(32) and after the bypass ECO (32, on its second run, once its record row held the bench goal), and every own
+check passed, frozen and after each ECO. The five branches of `make signoff` ran as four make invocations on one
+build, without the release bars, after a crash of the top's detailed route and a stop of the bypass edit had been
+mended. Release 1.2 has not been made.
 
 signoff/pending holds a row for each open item, with its figure and cause. Every run is listed in runs/runs.rst,
 and runs/history.rst tells the project's history up to release 1.0.
@@ -46,7 +45,7 @@ and runs/history.rst tells the project's history up to release 1.0.
 
 Where a cell holds two figures, the first is the frozen design's and the second the one after the kit-update ECO.
 Release 1.1's figures come from its release run (runs/release_1_1_release.rst), the others from the layout of
-the repaired RTL (runs/top_mended_layout.rst). The partition is the same layout in both.
+the repaired RTL (runs/top_loaded_mask_layout.rst). The partition is the same layout in both.
 
 | Target | Limit | Release 1.1 | Repaired top | Repaired top, bypass | Check |
 |---|---|---|---|---|---|
@@ -59,22 +58,22 @@ the repaired RTL (runs/top_mended_layout.rst). The partition is the same layout 
 | Partition setup / hold | at least 0 | +0.166 / +0.027 ns; +0.052 / +0.056 ns | the same | the same | sign-off |
 | Partition power, static IR drop | IR drop 0.5% of the 2% | 53.4 mW, 0.11%; 54.7 mW, 0.11% | the same | the same | sign-off |
 | Partition DRC, LVS, antennas | clean | 0 markers, pass, 0; the same | the same | the same | sign-off |
-| Top sign-off, both modes | SIGNOFF PASS | PASS, 31 groups; PASS, 32 groups | PASS, 31 groups; PASS, 32 groups | not judged on this layout (open) | `make signoff` |
-| Top setup / hold | at least 0 | +0.073 / +0.045 ns; +0.161 / +0.036 ns | +0.198 / +0.046 ns; +0.216 / +0.047 ns | not judged | sign-off |
-| Top power, static IR drop | IR drop 1.5% of the 2% | 255.8 mW, 0.12%; 261.7 mW, 0.13% | 255.8 mW, 0.13%; 261.6 mW, 0.14% | not judged | sign-off |
-| Top DRC, LVS, antennas | clean | 0 markers, pass, 0; the same | 0 markers, pass, 0; the same | not judged | sign-off |
-| Antennas, stricter diode count | no gate over 200 | 0 at both levels; the same | 0 at both levels; the same | not judged | `make antenna-part`, `make antenna-top`, `kit-` twins |
+| Top sign-off, both modes | SIGNOFF PASS | PASS, 31 groups; PASS, 32 groups | PASS, 31 groups; PASS, 32 groups | PASS, 32 groups | `make signoff` |
+| Top setup / hold | at least 0 | +0.073 / +0.045 ns; +0.161 / +0.036 ns | +0.058 / +0.048 ns; +0.352 / +0.042 ns | +0.351 / +0.042 ns | sign-off |
+| Top power, static IR drop | IR drop 1.5% of the 2% | 255.8 mW, 0.12%; 261.7 mW, 0.13% | 255.6 mW, 0.13%; 261.5 mW, 0.17% | 261.5 mW, 0.17% | sign-off |
+| Top DRC, LVS, antennas | clean | 0 markers, pass, 0; the same | 0 markers, pass, 0; the same | 0 markers, pass, 0 | sign-off |
+| Antennas, stricter diode count | no gate over 200 | 0 at both levels; the same | 0 at both levels; the same | 0 at the top | `make antenna-part`, `make antenna-top`, `kit-` twins |
 | Partition flat timing, setup / hold | no negative slack | +0.437 / +0.026 ns; +0.052 / +0.056 ns | the same | the kit-update partition | `make flat-timing-part` |
-| Flat timing across both levels | no negative slack | +0.251 / +0.039 ns; +0.052 / +0.036 ns | +0.373 / +0.040 ns; +0.052 / +0.047 ns | not judged | `make flat-timing` |
+| Flat timing across both levels | no negative slack | +0.251 / +0.039 ns; +0.052 / +0.036 ns | +0.239 / +0.038 ns; +0.052 / +0.042 ns | +0.052 / +0.042 ns | `make flat-timing` |
 | Partition insertion and skew | insertion at most 5.1 ns | 2.743 ns, 0.256 ns; 2.868 ns, 0.345 ns | the same | the kit-update partition | `make clock-tree-part` |
-| Top clock tree, clk | insertion at most 4.5 ns (5.1 ns with the partition) | 3.739 ns, skew 0.595 ns; 3.920 ns, skew 0.673 ns | 3.752 ns, skew 0.635 ns; 3.936 ns, skew 0.727 ns | not judged | `make clock-tree` |
-| Hold buffers, chip | under 10% of cell area | 0.51%; 0.55% | 0.54%; 0.59% | not judged | `make clock-tree-part`, `make clock-tree` |
-| Top clock wire below its range | clock range Metal4 to TopMetal1 | 21 nets with 20 to 54 um at their pins (open) | 5 nets, 28 to 65 um; 6 nets after the kit update (open) | not judged | `make clock-layers-top` |
-| Scan shift | every chain shifts | 20 chains; the same | 20 chains; the same | not judged | `make scan-shift-part`, `make scan-shift-top` |
-| Four-state reset | no control output unknown after reset | pass; pass | pass; pass | not judged | `make reset-x` |
+| Top clock tree, clk | insertion at most 4.5 ns (5.1 ns with the partition) | 3.739 ns, skew 0.595 ns; 3.920 ns, skew 0.673 ns | 3.727 ns, skew 0.637 ns; 3.906 ns, skew 0.729 ns | 3.906 ns, skew 0.727 ns | `make clock-tree` |
+| Hold buffers, chip | under 10% of cell area | 0.51%; 0.55% | 0.52%; 0.55% | 0.55% | `make clock-tree-part`, `make clock-tree` |
+| Top clock wire below its range | clock range Metal4 to TopMetal1 | 21 nets with 20 to 54 um at their pins (open) | 1 net, 70 um; the same after the kit update (open) | the same net, 70 um (open) | `make clock-layers-top` |
+| Scan shift | every chain shifts | 20 chains; the same | 20 chains; the same | 20 chains | `make scan-shift-part`, `make scan-shift-top` |
+| Four-state reset | no control output unknown after reset | pass; pass | pass; pass | pass, patched RTL and final netlist | `make reset-x` |
 | INTEGRATION around rst_n | the old count or 0 | not checked (the tear was in the RTL) | pass, 96 reads in 12 trials | pass on the patched RTL | `make integration-reset` |
-| Idle standard-cell power | at most 15% of full load | 4.4% (11.5 of 263.7 mW); 4.3% (11.7 of 270.6 mW) | 4.4% (11.6 of 263.6 mW); 4.4% (11.9 of 270.5 mW) | not judged | `make idle-power` |
-| Floorplan check, final layouts | as planned; after the ECO, every macro and pin as frozen | every item at both levels; the same | fails scan/wrappers (open), every other item passes; the same, every macro and pin as frozen | not judged | `make check-final` |
+| Idle standard-cell power | at most 15% of full load | 4.4% (11.5 of 263.7 mW); 4.3% (11.7 of 270.6 mW) | 4.3% (11.4 of 263.4 mW); 4.3% (11.6 of 270.3 mW) | 4.3% (11.6 of 270.3 mW) | `make idle-power` |
+| Floorplan check, final layouts | as planned; after the ECO, every macro and pin as frozen | every item at both levels; the same | every item at both levels; the same, every macro and pin as frozen | every item, every macro and pin as frozen | `make check-final` |
 | Die aspect, channels, starting utilization | 1.6:1, at most 40 um, 52% | 1.600, 39.90 um, 52.2% | unchanged | unchanged | `make check-top`, `make check-part` |
 | Clock-path slew | only where the SDC limits it | does not apply | does not apply | does not apply | constraints/ |
 
@@ -147,21 +146,13 @@ repository.
 
 signoff/pending holds each open item with its figure and cause, and the run records list what was not checked.
 
-- The new core-reset synchronizer of the APB slave takes its input from the reset tree behind the scan bypass, so
-  the scan stitcher and the final floorplan check do not find its first stage. That stage also drives a scan
-  input elsewhere on its chain, and `make check-final` fails on it at every top configuration (scan/wrappers).
-  In shift mode its input is also the one unconstrained endpoint of flat timing. Masking INTEGRATION with the
-  synchronized STATUS.loaded level, which falls with the same reset, needs no new synchronizer and would remove
-  both. It changes the top's RTL and needs another layout of the top.
-- The bypass ECO has not been judged on the repaired top. Its edit met two netlist shapes that the new synthesis
-  made, a THRESHOLD hold bit mapped to and-or gates and a full fanout buffer on the hold's select. Both are
-  mended, and with both the ECO's rounds ended clean (+0.104 / +0.045 ns), but its sign-off and own checks had
-  not run when this build ended (runs/top_mended_layout.rst).
 - Release 1.2 has not been made: no release run has been made on these commits.
-- Top clock nets below their layer range: 5 nets keep 28 to 65 um on Metal2 and Metal3 at the
-  repaired frozen top and 6 after the kit update, where the first release run of 1.2 left one of 42 um. The top
-  route routes the upper clock nets first, but that does not hold them on every placement
-  (runs/top_mended_layout.rst; three attempts in runs/clock_layers.rst).
+- Top clock nets below their layer range: 1 net keeps 70 um on Metal2 and Metal3 at the repaired frozen top, and
+  the same net after the kit-update and bypass ECOs. The top route routes the upper clock nets first, but that does
+  not hold them on every placement (runs/top_loaded_mask_layout.rst; three attempts in runs/clock_layers.rst).
+- The partition's stages and the kit-update and bypass ECOs do not rename the diodes that repair_antennas names,
+  as the top's stages now do: an ECO round that takes a diode off again leaves a gap that stops the next round's
+  repair_antennas on a segmentation fault (runs/top_loaded_mask_layout.rst).
 - The bypass bench cannot see the core's bypass between a reset and the reload of the configuration, since
   sample_ready stays low then. It sees a bypass committed apart from the other fields only where bypass clears
   early or sets late, within 4 to 16 cycles of the write (runs/seed2_survivors.rst).
@@ -170,10 +161,13 @@ signoff/pending holds each open item with its figure and cause, and the run reco
   for 100, a dump one cycle earlier (runs/seed2_survivors.rst).
 - The INTEGRATION check holds synchronizer stages inside the design, so it runs on the RTL as an own check.
   Sign-off's mutants do not count it, and it has not run on a netlist (runs/rtl_defects_tests.rst).
+- tb/xeng_integration_tb.sv repeats the port list and `xeng_top` instance of tb/xeng_tb.sv and
+  checks/reset_x/xeng_top_reset_tb.sv, and the APB access and error helpers of tb/xeng_tb.sv. A shared include
+  would change tb/xeng_tb.sv and with it eco/bypass.patch and the bench and mutant runs, and has not been made.
 - A partition's ECO reads no extraction and has no step for loads that extraction leaves open.
 - The floorplan check shares its synchronizer search with the scan stitcher. At the top its count of
-  synchronizer wrappers catches a first stage that both miss, as above, but the partition's flat netlist has no
-  wrappers to count. On the ECO it reads the kit's Liberty. Scan shift and four-state reset simulate the
+  synchronizer wrappers catches a first stage that both miss, but the partition's flat netlist has no wrappers to
+  count. On the ECO it reads the kit's Liberty. Scan shift and four-state reset simulate the
   kit's cell models, banned cells included; the banned-cell check finds none of those in the ECO netlists.
 - The hand-off Liberty views have no pg_pin, and their area is the cells' and macros'. The kit's extra DRC
   rules are left out at both levels.

@@ -62,7 +62,7 @@ still 0.
 The first form of the repair (4f467b1) masked the count with a new two-stage synchronizer of the core reset
 (u_apb.u_sync_core_reset). Its input came from the core reset tree behind the scan bypass, so the floorplan
 check's search for first stages missed it, the scan stitcher chained its first stage into another flop's scan
-input, and `make check-final` failed on scan/wrappers (Top layout after the RTL repairs, first build). ac216cd
+input, and `make check-final` failed on scan/wrappers (run record Top laid out again from the mended RTL). ac216cd
 replaces that synchronizer with the loaded flag's, which the design already had.
 
 A zero-delay simulation clears every stage alike, so the bench holds chosen first stages at their old value for

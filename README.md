@@ -162,8 +162,9 @@ signoff/pending holds each open item with its figure and cause, and the run reco
 - The INTEGRATION check holds synchronizer stages inside the design, so it runs on the RTL as an own check.
   Sign-off's mutants do not count it, and it has not run on a netlist (runs/rtl_defects_tests.rst).
 - tb/xeng_integration_tb.sv repeats the port list and `xeng_top` instance of tb/xeng_tb.sv and
-  checks/reset_x/xeng_top_reset_tb.sv, and the APB access and error helpers of tb/xeng_tb.sv. A shared include
-  would change tb/xeng_tb.sv and with it eco/bypass.patch and the bench and mutant runs, and has not been made.
+  checks/reset_x/xeng_top_reset_tb.sv, and the APB access and error helpers of tb/xeng_tb.sv. One include file
+  for the three benches would change tb/xeng_tb.sv and with it eco/bypass.patch and the bench and mutant runs, and
+  has not been made.
 - A partition's ECO reads no extraction and has no step for loads that extraction leaves open.
 - The floorplan check shares its synchronizer search with the scan stitcher. At the top its count of
   synchronizer wrappers catches a first stage that both miss, but the partition's flat netlist has no wrappers to
